@@ -13,8 +13,8 @@ file mkdir $build/reports
 # ten markers by then, and the rounds after 40 took up to an hour each
 # without clearing the last seven; the repair stage reroutes the nets at
 # the markers that are left.
-# The router runs on 8 threads, fixed so that the result repeats.
-set_thread_count 8
+# The router runs on 12 threads, fixed so that the result repeats.
+set_thread_count 12
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/maze.log \
   -droute_end_iter 24 -verbose 1

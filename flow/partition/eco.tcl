@@ -79,12 +79,11 @@ foreach net $touched {
 puts "Timing: [llength $touched] nets rerouted after the repair"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-# Route the touched nets on the router's 8 threads
-# The router stops after 20 rounds: the markers that the first routing
-# left (supply shorts at the pins by the west edge and spacing at two SRAM
-# pins) stayed through every later round.
-set_thread_count 8
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+# Route the touched nets on the router's 12 threads
+# The router stops after 10 rounds, since markers that the first routing
+# left at two SRAM pins stayed through 20 later rounds.
+set_thread_count 12
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 puts "Routing: $antennas nets with antenna violations after the repair"
 if {![design_is_routed]} {

@@ -44,8 +44,11 @@ set reserved_layer M6
 set reserved_units {1 4 7 10 13 16 19}
 
 # Power grid
+# The first M5 strap pair stands 3.2 um in from the spine edge. At 1.07 um
+# its via stacks took the M3 and M4 tracks where the pin wires turn, and
+# the router left shorts there through every round.
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.068}
+set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 3.228}
 set m6_strap {width 0.288 spacing 0.096}
 set m6_pairs_per_unit 2
 
