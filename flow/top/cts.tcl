@@ -1,6 +1,7 @@
 # Top-level clock tree
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_tree.tcl
 set corners {SS FF}
 load_corners $build/3_4_place.odb $corners
 set block [ord::get_db_block]
@@ -60,16 +61,6 @@ proc add_clock_buffer {master_name name input x y} {
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   return $output
-}
-
-# Driver of a net
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 # Point at a fraction of a path through corners {x y}
@@ -187,22 +178,32 @@ dict for {side x} $column_x {
 # middle of each band, with arms of a quarter, an eighth and a sixteenth of
 # the height, so that every tap is as far from the root. The builder then
 # makes a local tree below each tap for the band's registers on that side.
+# Arms longer than 50 um get repeaters along them: the quarter-height arms
+# of 93 um, driven as one net from the feed, showed up to 195 ps of slew
+# and 65 ps of wire delay on the routed top (run r10).
 set band_count 8
 set die_height [$die_box yMax]
 set band_height [expr {$die_height / double($band_count)}]
 set node_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
-proc spread_clock {net x low high bands name} {
-  global node_buffer tap_buffer
+set arm_limit [expr {50 * $dbu}]
+proc spread_clock {net x parent_y low high bands name} {
+  global node_buffer tap_buffer arm_limit
   set taps {}
   set half [expr {($high - $low) / 2.0}]
   foreach {child_low child_high side} [list $low [expr {$low + $half}] s [expr {$low + $half}] $high n] {
     set y [expr {round(($child_low + $child_high) / 2.0)}]
+    set arm $net
+    set repeaters [expr {int(ceil(abs($y - $parent_y) / double($arm_limit))) - 1}]
+    for {set repeater 1} {$repeater <= $repeaters} {incr repeater} {
+      set arm [add_clock_buffer $node_buffer ${name}_${side}_arm_$repeater $arm $x \
+        [expr {round($parent_y + ($y - $parent_y) * $repeater / double($repeaters + 1))}]]
+    }
     if {$bands == 2} {
-      lappend taps [add_clock_buffer $tap_buffer ${name}_$side $net $x $y]
+      lappend taps [add_clock_buffer $tap_buffer ${name}_$side $arm $x $y]
     } else {
-      set child [add_clock_buffer $node_buffer ${name}_$side $net $x $y]
-      lappend taps {*}[spread_clock $child $x $child_low $child_high [expr {$bands / 2}] ${name}_$side]
+      set child [add_clock_buffer $node_buffer ${name}_$side $arm $x $y]
+      lappend taps {*}[spread_clock $child $x $y $child_low $child_high [expr {$bands / 2}] ${name}_$side]
     }
   }
   return $taps
@@ -210,7 +211,7 @@ proc spread_clock {net x low high bands name} {
 set side_taps {}
 set tap_nets {}
 dict for {side x} $column_x {
-  set taps [spread_clock [dict get $side_nets $side] $x 0 $die_height $band_count clk_spread_$side]
+  set taps [spread_clock [dict get $side_nets $side] $x $middle_y 0 $die_height $band_count clk_spread_$side]
   dict set side_taps $side $taps
   lappend tap_nets {*}$taps
 }
@@ -245,7 +246,10 @@ puts "Clock: [llength $tap_nets] taps, [dict get $band_loads w] registers west a
 # A gate whose registers lie on both sides drives a strong buffer beside
 # it, which feeds a buffer at the middle of each side's registers, so that
 # the builder never clusters registers across the stack. Only that one
-# buffer's net crosses it.
+# buffer's net crosses it. A gate placed across the stack from three
+# quarters or more of its registers is first moved to their side: bank 3's
+# gate stood west of 249 of its 256 registers, and its crossing net showed
+# 271 ps of slew on the global routes (run r10).
 set gated_roots {}
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
@@ -263,6 +267,14 @@ foreach gate $gates {
   if {[dict size $sides] < 2} {
     lappend gated_roots $gated
     continue
+  }
+  set west [llength [dict get $sides w]]
+  set east [llength [dict get $sides e]]
+  set major [expr {$west > $east ? "w" : "e"}]
+  lassign [$gate getLocation] gate_x gate_y
+  if {[stack_side $gate_x] ne $major && max($west, $east) >= 0.75 * ($west + $east)} {
+    $gate setLocation {*}[row_site_near [dict get $column_x $major] $gate_y [[$gate getMaster] getWidth]]
+    puts "Clock: [$gate getName] moved to the $major column, beside most of its registers"
   }
   set gate_name [regsub -all {[\\\[\]]} [$gate getName] _]
   foreach iterm $loads {
@@ -417,47 +429,6 @@ proc repair_clock_slews {} {
   }
 }
 
-# Nets of a tree and the registers' clock pins on it, through its buffers
-proc tree_nets {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend nets [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-  }
-  return $found
-}
-
-proc tree_registers {net} {
-  set pins {}
-  foreach tree_net [tree_nets $net] {
-    foreach iterm [$tree_net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![$iterm isInputSignal] || [$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} continue
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc pin_arrival {inst pin} {
-  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
-}
-
 proc net_distance {net x y} {
   set nearest ""
   foreach iterm [$net getITerms] {
@@ -468,19 +439,6 @@ proc net_distance {net x y} {
     }
   }
   return $nearest
-}
-
-# Put a delay buffer ahead of a clock input, beside its cell
-# The delay buffers are of a tree size, so that they track the tree from
-# corner to corner.
-set delay_buffer BUFx8_ASAP7_75t_L
-set delay_step 25.0
-proc delay_clock_input {inst pin} {
-  global delay_buffer dbu
-  lassign [$inst getLocation] x y
-  insert_buffer -load_pins [get_pins "[$inst getName]/$pin"] -buffer_cell $delay_buffer \
-    -buffer_name clock_delay -net_name clock_delay_net \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 # Balance branches against a target
@@ -725,6 +683,21 @@ dict for {iterm chain} $chain_paths {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Delay the spine branch while a chain comes late
+# The estimate of the chains' own delay from the trunk's leaves out their
+# longer wires, and the north chains came 50 ps late (run r10).
+for {set round 1} {$round <= 8} {incr round} {
+  set late [tcl::mathfunc::max {*}[lmap partition [dict keys $chain_heads] \
+    {expr {[pin_arrival $partition clk] - ($register_mean - $insertion)}}]]
+  if {$late < 0.75 * $delay_step} break
+  delay_clock_input [$block findInst clk_spine] A
+  detailed_placement
+  estimate_parasitics -placement
+  set register_mean [mean_arrival $register_pins]
+  puts [format "Clock: spine branch delayed for a chain %.1f ps late, registers now at %.1f ps on average" \
+    $late $register_mean]
+}
 for {set round 1} {$round <= 8} {incr round} {
   set delayed 0
   dict for {partition head} $chain_heads {
@@ -768,8 +741,10 @@ write_db $build/4_1_tree.odb
 
 # Repair setup at the slow corner, then hold at both corners with the
 # shift paths in view
+# The hold margin covers the drift of the tree from this estimate to the
+# balanced global routes.
 set setup_margin 20
-set hold_margin 5
+set hold_margin 15
 free_scan_enable
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
