@@ -49,7 +49,7 @@ define top_stage
 endef
 
 .PHONY: synth-top floorplan-top pdn-top place-top report-top check-floorplan-top check-floorplan-top-bad \
-  cts-top global-route-top route-top final-top
+  cts-top global-route-top route-top eco-top final-top
 
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_1_floorplan.odb
@@ -59,6 +59,7 @@ report-top: $(TOP_BUILD)/reports/place_timing.txt
 cts-top: $(TOP_BUILD)/4_cts.odb
 global-route-top: $(TOP_BUILD)/5_1_grt.odb
 route-top: $(TOP_BUILD)/5_2_route.odb
+eco-top: $(TOP_BUILD)/5_3_eco.odb
 final-top: $(TOP_BUILD)/6_final.gds
 
 # Each stage reruns when the content of its inputs changes, through a stamp
@@ -121,14 +122,14 @@ TOP_ROUTE_STAGE = $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/setup.tcl flow/common/kit.
 
 # Clock tree and timing repair
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_4_place.odb FORCE
-	$(call stamp,$< $(TOP_FLOW)/cts.tcl $(TOP_ROUTE_STAGE))
+	$(call stamp,$< $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_ROUTE_STAGE))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_stage,cts)
 
 # Global routing, congestion over the bank stack, repair and antennas
 $(TOP_BUILD)/global_route.stamp: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$< $(TOP_FLOW)/global_route.tcl $(TOP_ROUTE_STAGE))
+	$(call stamp,$< $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_ROUTE_STAGE))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/global_route.stamp
 	$(call top_stage,global_route)
@@ -140,8 +141,15 @@ $(TOP_BUILD)/detail_route.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/detail_route.stamp
 	$(call top_stage,detail_route)
 
+# Repair on the routed database
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb FORCE
+	$(call stamp,$< $(TOP_FLOW)/eco.tcl $(TOP_ROUTE_STAGE))
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
+	$(call top_stage,eco)
+
 # Fill, final database, DEF and GDS
-$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_2_route.odb FORCE
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$< $(TOP_FLOW)/finish.tcl $(TOP_ROUTE_STAGE))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/finish.stamp

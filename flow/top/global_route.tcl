@@ -1,6 +1,7 @@
 # Top-level global routing
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_tree.tcl
 set corners {SS FF}
 set ::clock_tree_built 1
 load_corners $build/4_cts.odb $corners
@@ -21,6 +22,25 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # lanes' taps and the banks' write data cross there; elsewhere it is
 # lightly used.
 set_global_routing_layer_adjustment M6 0.0
+
+# Hold back M4 to M6 in each bank's pin strip
+# The detailed router left 81 of its 87 markers in the strip beside bank
+# 2's pins (run r10), where the global routes had filled M5 to the last
+# track. The strip is the keep-out between the bank's halo and the rows.
+set strip_width [expr {round(4.32 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set strip [list [expr {[$box xMin] - $strip_width}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip_width}] [$box yMax]]
+  }
+  foreach layer {M4 M5 M6} {
+    set_global_routing_region_adjustment [lmap value $strip {expr {$value / double($dbu)}}] \
+      -layer $layer -adjustment 0.4
+  }
+}
 
 # Route with overflow allowed, so that the congestion can be reported and
 # kept. The router writes its report only when gcells overflow, so an old
@@ -141,14 +161,74 @@ estimate_parasitics -global_routing
 report_clock_figures "global route" $block
 report_figures "global route" $corners
 
+# Balance the tree on the routes
+# The routed tree drifts from the placement estimate by branch: in run r10
+# the east bands came 60 ps after the west ones and bank 2 90 ps after its
+# registers, which broke hold by up to 97 ps at FF. Each branch that comes
+# early against the latest one gets delay buffers ahead of its root, then
+# each early bank its leaf, and each early partition its chain.
+set insertion [partition_insertion_delay [partition_view SS]]
+for {set round 1} {$round <= 4} {incr round} {
+  set branches [clock_branches $block]
+  set means [lmap branch $branches {mean_arrival [lindex $branch 2]}]
+  set register_target [tcl::mathfunc::max {*}$means]
+  set delays {}
+  foreach branch $branches mean $means {
+    set count [expr {int(($register_target - $mean) / $delay_step + 0.25)}]
+    if {$count > 0} {
+      lappend delays [lindex $branch 0] [lindex $branch 1] $count
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(u_part_\w+)_clock_1$} $name -> partition]} {
+      set arrival [get_property [get_pins $partition/clk] arrival_max_rise]
+      set wanted [expr {$register_target - $insertion}]
+    } elseif {[string match *u_sram_clock $name]} {
+      set bank_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
+      set arrival [get_property $bank_pin arrival_max_rise]
+      set wanted $register_target
+    } else {
+      continue
+    }
+    set count [expr {int(($wanted - $arrival) / $delay_step + 0.25)}]
+    if {$count > 0} {
+      lappend delays $inst A $count
+    }
+  }
+  puts [format "Clock: route balance round %d, branch means %.1f to %.1f ps, %d roots delayed" $round \
+    [tcl::mathfunc::min {*}$means] $register_target [expr {[llength $delays] / 3}]]
+  if {![llength $delays]} break
+  global_route -start_incremental
+  foreach {inst pin count} $delays {
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      delay_clock_input $inst $pin
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_balance.rpt
+  estimate_parasitics -global_routing
+}
+report_clock_figures "global route balanced" $block
+
+# Read the constraints again, so that the port budgets count from the
+# balanced tree's mean arrival
+read_sdc $::env(TOP_SDC)
+free_scan_enable
+estimate_parasitics -global_routing
+report_figures "global route balanced" $corners
+
 # Repair slew and setup on the routes, rerouting only the nets that change
 # Hold is left to the clock tree stage. Repairing it here made no
 # progress in 20 minutes, since every delay buffer reroutes nets in the
-# crowded gcells over the stack.
+# crowded gcells over the stack. Slew is repaired again after setup,
+# since a buffer that the setup repair removed left a BUFx2 driving 96 fF
+# over 100 um in run r10.
 set setup_margin 20
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

@@ -1,0 +1,103 @@
+# Top-level repair on the routed database
+
+source [file dirname [info script]]/corners.tcl
+set corners {SS FF}
+set ::clock_tree_built 1
+load_corners $build/5_2_route.odb $corners
+set block [ord::get_db_block]
+free_scan_enable
+file mkdir $build/reports
+
+# Find the signal nets at the router's markers
+set marked {}
+set report [open $build/reports/route_drc.rpt]
+while {[gets $report line] >= 0} {
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $marked} {
+      lappend marked $net
+    }
+  }
+}
+close $report
+puts "Routing: [llength $marked] signal nets at the router's markers"
+
+# Time the routed layout on its extracted parasitics
+# Extracting here would drop the router's patches from the database.
+foreach corner $corners {
+  read_spef -corner $corner $build/5_2_route.spef
+}
+report_clock_figures "routed" $block
+report_figures "routed" $corners
+
+# Note every cell as it stands, to find the ones that the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair slew, setup and hold on the extracted parasitics
+# Hold repair is held to a few passes, since on the global routes each of
+# its buffers rerouted nets in the crowded gcells over the stack.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_passes 10 -max_buffer_percent 5
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+check_placement -verbose
+
+# Remove the wires of every net at a marker and of every net on a new,
+# resized or moved cell
+set touched $marked
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Timing: [llength $touched] nets rerouted after the repair"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# Route the touched nets on the router's 12 threads, for 4 rounds as the
+# first routing
+set_thread_count 12
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 4 -verbose 1
+set markers 0
+if {[file exists $build/reports/eco_drc.rpt]} {
+  set report [open $build/reports/eco_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $report
+}
+puts "Routing: $markers markers left after the repair"
+set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
+puts "Routing: $antennas nets with antenna violations after the repair"
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+write_db $build/5_3_eco.odb
+
+# Report timing on extracted parasitics
+extract_corners $build/5_3_eco.spef $corners
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 -corner SS > $build/reports/eco_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 -corner FF \
+  > $build/reports/eco_hold_FF.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.txt
+report_clock_figures "repaired route" $block
+report_figures "repaired route" $corners
