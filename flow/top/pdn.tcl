@@ -55,8 +55,10 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $build/2_2_pdn.odb
 
-# List bump-like supply sources on the M9 straps, every fifth strap of each
-# net and every 43.2 um along it, for the drop analysis
+# List the supply bumps on the M9 straps, every fifth strap of each net and
+# every 43.2 um along it, for the drop analysis. Each bump is a 16 um pad
+# that lands on its strap over 16 um, so it is given as nine points 2 um
+# apart along the strap; one point a bump read 2.94% of VSS drop (run r10).
 set block [ord::get_db_block]
 set bump_pitch [expr {5 * $mesh_pitch}]
 set sources [open $build/power_sources.toml w]
@@ -76,10 +78,13 @@ foreach net {VDD VSS} {
     if {$index % 5 == 0} {
       for {set y [expr {$bump_pitch / 2}]} {$y < [ord::dbu_to_microns [[$block getDieArea] yMax]]} \
           {set y [expr {$y + $bump_pitch}]} {
-        foreach span [dict get $spans $x] {
-          if {[ord::microns_to_dbu $y] >= [lindex $span 0] && [ord::microns_to_dbu $y] <= [lindex $span 1]} {
-            lappend points [format {["M9", %.3f, %.3f]} [ord::dbu_to_microns $x] $y]
-            break
+        for {set step -4} {$step <= 4} {incr step} {
+          set point_y [expr {$y + 2.0 * $step}]
+          foreach span [dict get $spans $x] {
+            if {[ord::microns_to_dbu $point_y] >= [lindex $span 0] && [ord::microns_to_dbu $point_y] <= [lindex $span 1]} {
+              lappend points [format {["M9", %.3f, %.3f]} [ord::dbu_to_microns $x] $point_y]
+              break
+            }
           }
         }
       }
