@@ -25,8 +25,8 @@ PART_VIEWS := $(addprefix $(PART_BUILD)/views/$(PART),.lef .v .sdc \
 # reruns on a change of content and never on a date alone
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) | sha256sum > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Run one OpenROAD script with its log, printing its progress lines; the

@@ -22,19 +22,28 @@ signoff-top: $(TOP_FINAL)/6_final.gds
 # bad input
 OWN_CHECKS := flat-timing flat-timing-bad scan-final scan-final-bad xcheck-final xcheck-final-bad \
   round-trip-final round-trip-final-bad layout-final layout-final-bad
-SIGNOFF_STEPS := signoff-partition signoff-top $(OWN_CHECKS)
 
 # Every step runs, each prints a pass or fail line, and the last line
-# counts them
+# counts them. The partition's sign-off runs beside the top's flow, on
+# fewer jobs, once the partition's views and GDS are built.
+PARTITION_SIGNOFF_JOBS ?= 4
+define signoff_step
+echo "== signoff: $(1)"; start=$$(date +%s); \
+if $(MAKE) --no-print-directory $(1) $(2) > $(SIGNOFF_BUILD)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; \
+echo "$$result $(1)" >> $(SIGNOFF_BUILD)/results; \
+tail -25 $(SIGNOFF_BUILD)/$(1).log; \
+echo "signoff: $(1) $$result in $$(( $$(date +%s) - start )) s"
+endef
+
 signoff:
 	@mkdir -p $(SIGNOFF_BUILD); rm -f $(SIGNOFF_BUILD)/results
-	@for step in $(SIGNOFF_STEPS); do \
-	  echo "== signoff: $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_BUILD)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
-	  echo "$$result $$step" >> $(SIGNOFF_BUILD)/results; \
-	  tail -25 $(SIGNOFF_BUILD)/$$step.log; \
-	  echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done
+	@$(MAKE) --no-print-directory views-partition gds-partition
+	@( $(call signoff_step,signoff-partition,SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS)) ) \
+	  > $(SIGNOFF_BUILD)/signoff-partition.summary 2>&1 & partition=$$!; \
+	for step in signoff-top $(OWN_CHECKS); do \
+	  $(call signoff_step,$$step); \
+	done; \
+	wait $$partition; cat $(SIGNOFF_BUILD)/signoff-partition.summary
 	@passed=$$(grep -c '^passed' $(SIGNOFF_BUILD)/results); failed=$$(grep -c '^FAILED' $(SIGNOFF_BUILD)/results); \
 	  grep '^FAILED' $(SIGNOFF_BUILD)/results || true; \
 	  echo "signoff: $$passed passed, $$failed failed"; test $$failed -eq 0
