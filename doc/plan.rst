@@ -394,11 +394,16 @@ along that side, so that the parser at the south end and the merge at the
 north end are the same distance from the root. No clock net but the short
 one after a clock gate with registers on both sides crosses the stack,
 because the banks block M1 to M4 there and the near lanes' buses fill M6.
+Arms longer than 50 um carry a repeater, and a clock gate that stands across
+the stack from most of its registers is moved to their side.
 The tree feeds each partition's ``clk`` pin, which sits in the middle of
 the partition's spine edge, through a buffer chain up its side, and the
 spine's register groups. It is balanced so that the spine
 registers facing a partition are clocked with that partition's internal
-insertion delay taken into account, as flat timing shows it.
+insertion delay taken into account, as flat timing shows it. The balance is
+set twice: on the placement estimate when the tree is built, and again on
+the global routes, where delay buffers ahead of every early branch, bank
+leaf and partition chain bring each to the latest branch.
 
 Port budgets at both levels count from the mean clock arrival at the port
 registers, so the insertion delay cancels at each level and does not eat
@@ -759,7 +764,9 @@ Layers and power
 The static IR-drop limit of 3% of the supply on each rail is shared between
 the levels because their drops add. The partition is allowed 1%, fed at its
 M6 supply pins, and the top 2%, fed from the bumps on M9, which are listed as
-the supply sources of its analysis.
+the supply sources of its analysis. The bumps of each net sit on every fifth
+M9 strap of that net, 43.2 um apart along it. Each bump is a 16 um pad, so
+it lands on its strap over 16 um and is listed as nine points 2 um apart.
 
 .. list-table:: SRAM power for the drop analysis (estimates, at full read rate)
    :header-rows: 1
