@@ -23,25 +23,6 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # lightly used.
 set_global_routing_layer_adjustment M6 0.0
 
-# Hold back M4 to M6 in each bank's pin strip
-# The detailed router left 81 of its 87 markers in the strip beside bank
-# 2's pins (run r10), where the global routes had filled M5 to the last
-# track. The strip is the keep-out between the bank's halo and the rows.
-set strip_width [expr {round(4.32 * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set strip [list [expr {[$box xMin] - $strip_width}] [$box yMin] [$box xMin] [$box yMax]]
-  } else {
-    set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip_width}] [$box yMax]]
-  }
-  foreach layer {M4 M5 M6} {
-    set_global_routing_region_adjustment [lmap value $strip {expr {$value / double($dbu)}}] \
-      -layer $layer -adjustment 0.4
-  }
-}
-
 # Route with overflow allowed, so that the congestion can be reported and
 # kept. The router writes its report only when gcells overflow, so an old
 # one goes first.
