@@ -164,3 +164,18 @@ proc report_figures {stage corners} {
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
 }
+
+# Count the markers in a detailed router's report
+proc count_markers {file_name} {
+  set markers 0
+  if {[file exists $file_name]} {
+    set report [open $file_name]
+    while {[gets $report line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $report
+  }
+  return $markers
+}

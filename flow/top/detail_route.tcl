@@ -18,17 +18,7 @@ detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs
   -droute_end_iter 4 -verbose 1
 
 # Count the router's markers
-set markers 0
-if {[file exists $build/reports/route_drc.rpt]} {
-  set report [open $build/reports/route_drc.rpt]
-  while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $report
-}
-puts "Routing: $markers markers left by the detailed router"
+puts "Routing: [count_markers $build/reports/route_drc.rpt] markers left by the detailed router"
 
 # Check antennas and connectivity
 # The technology LEF has no antenna rules, so the check must come out clean.

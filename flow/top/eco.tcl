@@ -74,17 +74,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # first routing
 set_thread_count 12
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 4 -verbose 1
-set markers 0
-if {[file exists $build/reports/eco_drc.rpt]} {
-  set report [open $build/reports/eco_drc.rpt]
-  while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $report
-}
-puts "Routing: $markers markers left after the repair"
+puts "Routing: [count_markers $build/reports/eco_drc.rpt] markers left after the repair"
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 puts "Routing: $antennas nets with antenna violations after the repair"
 if {![design_is_routed]} {
