@@ -1,6 +1,7 @@
 # Top-level repair on the routed database
 
 source [file dirname [info script]]/corners.tcl
+source flow/common/eco.tcl
 set corners {SS FF}
 set ::clock_tree_built 1
 load_corners $build/5_2_route.odb $corners
@@ -9,17 +10,7 @@ free_scan_enable
 file mkdir $build/reports
 
 # Find the signal nets at the router's markers
-set marked {}
-set report [open $build/reports/route_drc.rpt]
-while {[gets $report line] >= 0} {
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && $net ni $marked} {
-      lappend marked $net
-    }
-  }
-}
-close $report
+set marked [marker_nets $block $build/reports/route_drc.rpt]
 puts "Routing: [llength $marked] signal nets at the router's markers"
 
 # Time the routed layout on its extracted parasitics
@@ -31,10 +22,7 @@ report_clock_figures "routed" $block
 report_figures "routed" $corners
 
 # Note every cell as it stands, to find the ones that the repair touches
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set before [cell_states $block]
 
 # Repair slew, setup and hold on the extracted parasitics
 # Hold repair is held to a few passes, since on the global routes each of
@@ -45,28 +33,8 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_passes 10 -max_buffer_percent 5
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-check_placement -verbose
-
-# Remove the wires of every net at a marker and of every net on a new,
-# resized or moved cell
-set touched $marked
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
-      lappend touched $net
-    }
-  }
-}
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+legalize_new_cells $block $before
+set touched [unroute_changed_nets $block $before $marked]
 puts "Timing: [llength $touched] nets rerouted after the repair"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 

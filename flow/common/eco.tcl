@@ -1,0 +1,70 @@
+# Repair tools for routed databases
+
+# Note every cell as it stands
+proc cell_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# Legalize the new and resized cells around the others
+# Every cell that the repair left as it was is locked while the legalizer
+# runs. Left free, its neighbours moved, so that 1,403 nets had to be
+# rerouted for a few hold buffers, and the router stopped on a scan flop's
+# SE pin without an access point (DRT-1231).
+proc legalize_new_cells {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Remove the wires of every net at a marker and of every net on a new,
+# resized or moved cell, and return those nets
+proc unroute_changed_nets {block before marked} {
+  set touched $marked
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $touched
+}
+
+# Signal nets named in a detailed router's report
+proc marker_nets {block file_name} {
+  set marked {}
+  set report [open $file_name]
+  while {[gets $report line] >= 0} {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $marked} {
+        lappend marked $net
+      }
+    }
+  }
+  close $report
+  return $marked
+}
