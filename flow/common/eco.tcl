@@ -68,3 +68,31 @@ proc marker_nets {block file_name} {
   close $report
   return $marked
 }
+
+# Route the unrouted nets, and where the router finds a pin without an
+# access point (DRT-1231), unroute that pin's net too and route again
+# The router stopped so on a scan flop's SE pin whose net the repair had not
+# touched.
+proc route_repaired_nets {block report rounds} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set failed [catch {tee -variable route_log -quiet [list detailed_route -output_drc $report \
+      -droute_end_iter $rounds -verbose 1]} message]
+    puts $route_log
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "Routing: $inst_name/$pin_name has no access point, [$net getName] is rerouted too"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "route_repaired_nets: the router found pins without access points in four attempts"
+}

@@ -51,7 +51,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # The router stops after 10 rounds, since markers that the first routing
 # left at two SRAM pins stayed through 20 later rounds.
 set_thread_count 12
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+route_repaired_nets $block $build/reports/eco_drc.rpt 10
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 puts "Routing: $antennas nets with antenna violations after the repair"
 if {![design_is_routed]} {

@@ -41,7 +41,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # Route the touched nets on the router's 12 threads, for 4 rounds as the
 # first routing
 set_thread_count 12
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 4 -verbose 1
+route_repaired_nets $block $build/reports/eco_drc.rpt 4
 puts "Routing: [count_markers $build/reports/eco_drc.rpt] markers left after the repair"
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 puts "Routing: $antennas nets with antenna violations after the repair"
