@@ -148,7 +148,11 @@ report_figures "global route" $corners
 # registers, which broke hold by up to 97 ps at FF. Each branch that comes
 # early against the latest one gets delay buffers ahead of its root, then
 # each early bank its leaf, and each early partition its chain.
+# The legalizer is run once first, since insert_buffer legalizes each new
+# buffer and crashed (SIGFPE in dpl::Opendp::pointOffMacro) before the
+# legalizer had been set up in this session.
 set insertion [partition_insertion_delay [partition_view SS]]
+detailed_placement
 for {set round 1} {$round <= 4} {incr round} {
   set branches [clock_branches $block]
   set means [lmap branch $branches {mean_arrival [lindex $branch 2]}]
