@@ -70,10 +70,13 @@ proc marker_nets {block file_name} {
 }
 
 # Route the unrouted nets, and where the router finds a pin without an
-# access point (DRT-1231), unroute that pin's net too and route again
-# The router stopped so on a scan flop's SE pin whose net the repair had not
-# touched.
+# access point (DRT-1231), unroute the nets of that cell and of its
+# neighbours within 2 um and route again
+# The router stopped so on a scan flop's SE pin after its scan enable
+# buffer's net had been unrouted; unrouting that net alone left the pin
+# without access, since other nets' wires crossed it.
 proc route_repaired_nets {block report rounds} {
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set failed [catch {tee -variable route_log -quiet [list detailed_route -output_drc $report \
       -droute_end_iter $rounds -verbose 1]} message]
@@ -88,11 +91,25 @@ proc route_repaired_nets {block report rounds} {
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ ""} $inst_name]]
     }
-    set net [[$inst findITerm $pin_name] getNet]
-    puts "Routing: $inst_name/$pin_name has no access point, [$net getName] is rerouted too"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set box [$inst getBBox]
+    set nets {}
+    foreach neighbour [$block getInsts] {
+      set other [$neighbour getBBox]
+      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach || \
+          [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+          lappend nets $net
+        }
+      }
     }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "Routing: $inst_name/$pin_name has no access point, [llength $nets] nets around it are rerouted too"
   }
   error "route_repaired_nets: the router found pins without access points in four attempts"
 }
