@@ -113,3 +113,40 @@ proc route_repaired_nets {block report rounds} {
   }
   error "route_repaired_nets: the router found pins without access points in four attempts"
 }
+
+# Slow the hold paths by threshold voltage, which needs no new wire
+# The cells of each flavour share one layout, so a swap changes only the
+# implant. Each round takes the worst path into every endpoint below the
+# hold margin at any corner and swaps the first cell on it, from the launch
+# side, that has a slower flavour and the setup slack to spare. Returns the
+# number of swaps.
+proc slow_hold_paths {corners margin setup_reserve} {
+  set db [ord::get_db]
+  set slower {_SL _L _L _R}
+  set swaps 0
+  for {set round 1} {$round <= 20} {incr round} {
+    set swapped {}
+    foreach corner $corners {
+      foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+          -group_path_count 10000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+          if {[get_property $pin direction] ne "output"} continue
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          set master [[$inst getMaster] getName]
+          if {[$inst getName] in $swapped || [regexp {^(ICG|DFF|SDF|DHL|DLL)} $master]} continue
+          if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> base flavour]} continue
+          if {[get_property $pin slack_max] < $setup_reserve} continue
+          set target [$db findMaster "$base[dict get $slower $flavour]"]
+          if {$target eq "NULL"} continue
+          $inst swapMaster $target
+          lappend swapped [$inst getName]
+          break
+        }
+      }
+    }
+    incr swaps [llength $swapped]
+    puts "Timing: hold round $round, [llength $swapped] cells given a slower threshold voltage"
+    if {![llength $swapped]} break
+  }
+  return $swaps
+}

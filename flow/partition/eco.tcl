@@ -19,19 +19,37 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build/5_2_route.spef
 }
 report_figures "routed" $block {SS FF}
-set misses [llength $marked]
-foreach corner {SS FF} {
-  if {[sta::worst_slack -min -corner $corner] < 0} {
+proc timing_misses {} {
+  set misses 0
+  foreach corner {SS FF} {
+    if {[sta::worst_slack -min -corner $corner] < 0} {
+      incr misses
+    }
+  }
+  if {[sta::worst_slack -max -corner SS] < 0} {
     incr misses
   }
+  return $misses
 }
-if {[sta::worst_slack -max -corner SS] < 0} {
-  incr misses
-}
-if {!$misses} {
+if {![llength $marked] && ![timing_misses]} {
   puts "Timing: routed layout meets setup at SS and hold at SS and FF and has no marker, no repair"
   file copy -force $build/5_2_route.odb $build/5_3_eco.odb
   return
+}
+
+# Slow the hold paths by threshold voltage first
+# A routed repair with hold buffers stopped on a pin without an access
+# point (DRT-1231) that the repair had not touched, however many nets
+# around it were unrouted. The swaps need no routing, and where they meet
+# timing and no marker is left, the stage ends there.
+if {![llength $marked] && [sta::worst_slack -max -corner SS] >= 0} {
+  set swaps [slow_hold_paths {SS FF} $hold_margin 30]
+  report_figures "threshold swaps" $block {SS FF}
+  if {![timing_misses]} {
+    puts "Timing: $swaps threshold swaps meet setup at SS and hold at SS and FF, no routing repair"
+    write_db $build/5_3_eco.odb
+    return
+  }
 }
 
 # Note every cell as it stands, to find the ones that the repair touches
