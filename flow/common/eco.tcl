@@ -125,23 +125,34 @@ proc slow_hold_paths {corners margin setup_reserve} {
   set slower {_SL _L _L _R}
   set swaps 0
   for {set round 1} {$round <= 20} {incr round} {
-    set swapped {}
+    set paths {}
     foreach corner $corners {
       foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
           -group_path_count 10000 -endpoint_path_count 1] {
+        set outputs {}
         foreach pin [[$path_end path] pins] {
-          if {[get_property $pin direction] ne "output"} continue
-          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-          set master [[$inst getMaster] getName]
-          if {[$inst getName] in $swapped || [regexp {^(ICG|DFF|SDF|DHL|DLL)} $master]} continue
-          if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> base flavour]} continue
-          if {[get_property $pin slack_max] < $setup_reserve} continue
-          set target [$db findMaster "$base[dict get $slower $flavour]"]
-          if {$target eq "NULL"} continue
-          $inst swapMaster $target
-          lappend swapped [$inst getName]
-          break
+          if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} continue
+          if {[$iterm isOutputSignal]} {
+            lappend outputs [list [$iterm getInst] [[$iterm getMTerm] getName]]
+          }
         }
+        lappend paths $outputs
+      }
+    }
+    set swapped {}
+    foreach outputs $paths {
+      foreach output $outputs {
+        lassign $output inst terminal
+        set pin [get_pins "[$inst getName]/$terminal"]
+        set master [[$inst getMaster] getName]
+        if {[$inst getName] in $swapped || [regexp {^(ICG|DFF|SDF|DHL|DLL)} $master]} continue
+        if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> base flavour]} continue
+        if {[get_property $pin slack_max] < $setup_reserve} continue
+        set target [$db findMaster "$base[dict get $slower $flavour]"]
+        if {$target eq "NULL"} continue
+        $inst swapMaster $target
+        lappend swapped [$inst getName]
+        break
       }
     }
     incr swaps [llength $swapped]
