@@ -29,10 +29,11 @@ set before [cell_states $block]
 # its buffers rerouted nets in the crowded gcells over the stack.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+set max_wire_length 120
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_passes 10 -max_buffer_percent 5
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 legalize_new_cells $block $before
 set touched [unroute_changed_nets $block $before $marked]
 puts "Timing: [llength $touched] nets rerouted after the repair"

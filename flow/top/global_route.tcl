@@ -210,10 +210,11 @@ report_figures "global route balanced" $corners
 # since a buffer that the setup repair removed left a BUFx2 driving 96 fF
 # over 100 um in run r10.
 set setup_margin 20
+set max_wire_length 120
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
