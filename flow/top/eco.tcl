@@ -25,13 +25,15 @@ report_figures "routed" $corners
 set before [cell_states $block]
 
 # Repair slew, setup and hold on the extracted parasitics
-# Hold repair is held to a few passes, since on the global routes each of
-# its buffers rerouted nets in the crowded gcells over the stack.
+# Hold is taken first by threshold swaps, which change no wire, and then by
+# buffers for a few passes, since on the global routes each hold buffer
+# rerouted nets in the crowded gcells over the stack.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 set max_wire_length 120
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
+slow_hold_paths $corners 5 30
 repair_timing -hold -hold_margin 5 -max_passes 10 -max_buffer_percent 5
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 legalize_new_cells $block $before
