@@ -117,9 +117,11 @@ proc route_repaired_nets {block report rounds} {
 # Slow the hold paths by threshold voltage, which needs no new wire
 # The cells of each flavour share one layout, so a swap changes only the
 # implant. Each round takes the worst path into every endpoint below the
-# hold margin at any corner and swaps the first cell on it, from the launch
-# side, that has a slower flavour and the setup slack to spare. Returns the
-# number of swaps.
+# hold margin at any corner and swaps the first data cell on it, from the
+# launch side, that has a slower flavour and the setup slack to spare.
+# Cells that drive clock nets are left alone: a path's pins begin with its
+# launch clock, and a slower clock buffer moved the captures of other
+# paths as well. Returns the number of swaps.
 proc slow_hold_paths {corners margin setup_reserve} {
   set db [ord::get_db]
   set slower {_SL _L _L _R}
@@ -132,7 +134,7 @@ proc slow_hold_paths {corners margin setup_reserve} {
         set outputs {}
         foreach pin [[$path_end path] pins] {
           if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} continue
-          if {[$iterm isOutputSignal]} {
+          if {[$iterm isOutputSignal] && [[$iterm getNet] getSigType] ne "CLOCK"} {
             lappend outputs [list [$iterm getInst] [[$iterm getMTerm] getName]]
           }
         }
