@@ -25,7 +25,8 @@ OWN_CHECKS := flat-timing flat-timing-bad scan-final scan-final-bad xcheck-final
 
 # Every step runs, each prints a pass or fail line, and the last line
 # counts them. The partition's sign-off runs beside the top's flow, on
-# fewer jobs, once the partition's views and GDS are built.
+# fewer jobs, once the partition's views and GDS are built, and the own
+# checks, which read both sign-off runs, wait for it.
 PARTITION_SIGNOFF_JOBS ?= 4
 define signoff_step
 echo "== signoff: $(1)"; start=$$(date +%s); \
@@ -40,10 +41,11 @@ signoff:
 	@$(MAKE) --no-print-directory views-partition gds-partition
 	@( $(call signoff_step,signoff-partition,SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS)) ) \
 	  > $(SIGNOFF_BUILD)/signoff-partition.summary 2>&1 & partition=$$!; \
-	for step in signoff-top $(OWN_CHECKS); do \
+	$(call signoff_step,signoff-top); \
+	wait $$partition; cat $(SIGNOFF_BUILD)/signoff-partition.summary; \
+	for step in $(OWN_CHECKS); do \
 	  $(call signoff_step,$$step); \
-	done; \
-	wait $$partition; cat $(SIGNOFF_BUILD)/signoff-partition.summary
+	done
 	@passed=$$(grep -c '^passed' $(SIGNOFF_BUILD)/results); failed=$$(grep -c '^FAILED' $(SIGNOFF_BUILD)/results); \
 	  grep '^FAILED' $(SIGNOFF_BUILD)/results || true; \
 	  echo "signoff: $$passed passed, $$failed failed"; test $$failed -eq 0
