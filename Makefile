@@ -139,7 +139,7 @@ $(PART_BUILD)/5_2_route.odb: $(PART_BUILD)/detail_route.stamp
 
 # Repair of the last misses on the routed database
 $(PART_BUILD)/eco.stamp: $(PART_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< $(PART_FLOW)/eco.tcl flow/common/eco.tcl $(PART_ROUTE_STAGE))
+	$(call stamp,$< $(PART_FLOW)/eco.tcl flow/common/eco.tcl flow/common/eco_route.tcl $(PART_ROUTE_STAGE))
 
 $(PART_BUILD)/5_3_eco.odb: $(PART_BUILD)/eco.stamp
 	$(call openroad,$(PART_FLOW)/eco.tcl)

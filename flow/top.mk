@@ -143,7 +143,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/detail_route.stamp
 
 # Repair on the routed database
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW)/eco.tcl flow/common/eco.tcl $(TOP_ROUTE_STAGE))
+	$(call stamp,$< $(TOP_FLOW)/eco.tcl flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_ROUTE_STAGE))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call top_stage,eco)

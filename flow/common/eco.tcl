@@ -69,97 +69,42 @@ proc marker_nets {block file_name} {
   return $marked
 }
 
-# Route the unrouted nets, and where the router finds a pin without an
-# access point (DRT-1231), unroute the nets of that cell and of its
-# neighbours within 2 um and route again
-# The router stopped so on a scan flop's SE pin after its scan enable
-# buffer's net had been unrouted; unrouting that net alone left the pin
-# without access, since other nets' wires crossed it.
-proc route_repaired_nets {block report rounds} {
-  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+# Route the unrouted nets in a session of its own, and where the router
+# finds a pin without an access point (DRT-1231), unroute that pin's net and
+# route again in a new session
+# Within one session the router kept failing on the same scan flop's SE pin,
+# an untouched net, however many nets around it were unrouted.
+proc route_repaired_nets {block unrouted routed report rounds signal_layers clock_layers} {
+  set extra $report.nets
+  close [open $extra w]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set failed [catch {tee -variable route_log -quiet [list detailed_route -output_drc $report \
-      -droute_end_iter $rounds -verbose 1]} message]
-    puts $route_log
+    set log $report.attempt_$attempt.log
+    set failed [catch {exec env ECO_IN=$unrouted ECO_OUT=$routed ECO_NETS=$extra ECO_REPORT=$report \
+      ECO_ROUNDS=$rounds ECO_THREADS=12 ECO_SIGNAL_LAYERS=$signal_layers ECO_CLOCK_LAYERS=$clock_layers \
+      openroad -no_init -no_splash -exit flow/common/eco_route.tcl > $log 2>@1}]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    foreach line [split $text "\n"] {
+      if {[regexp {^(Routing:|\[INFO DRT-0199\]|\[ERROR)} $line]} {
+        puts $line
+      }
+    }
     if {!$failed} {
       return
     }
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
-      error $message
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+      error "route_repaired_nets: the routing session failed, see $log"
     }
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ ""} $inst_name]]
     }
-    set box [$inst getBBox]
-    set nets {}
-    foreach neighbour [$block getInsts] {
-      set other [$neighbour getBBox]
-      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach || \
-          [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
-      foreach iterm [$neighbour getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
-          lappend nets $net
-        }
-      }
-    }
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "Routing: $inst_name/$pin_name has no access point, [llength $nets] nets around it are rerouted too"
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "Routing: $inst_name/$pin_name has no access point, [$net getName] is unrouted for the next attempt"
+    set file [open $extra a]
+    puts $file [$net getName]
+    close $file
   }
-  error "route_repaired_nets: the router found pins without access points in four attempts"
-}
-
-# Slow the hold paths by threshold voltage, which needs no new wire
-# The cells of each flavour share one layout, so a swap changes only the
-# implant. Each round takes the worst path into every endpoint below the
-# hold margin at any corner and swaps the first data cell on it, from the
-# launch side, that has a slower flavour and the setup slack to spare.
-# Cells that drive clock nets are left alone: a path's pins begin with its
-# launch clock, and a slower clock buffer moved the captures of other
-# paths as well. Returns the number of swaps.
-proc slow_hold_paths {corners margin setup_reserve} {
-  set db [ord::get_db]
-  set slower {_SL _L _L _R}
-  set swaps 0
-  for {set round 1} {$round <= 20} {incr round} {
-    set paths {}
-    foreach corner $corners {
-      foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
-          -group_path_count 10000 -endpoint_path_count 1] {
-        set outputs {}
-        foreach pin [[$path_end path] pins] {
-          if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} continue
-          if {[$iterm isOutputSignal] && [[$iterm getNet] getSigType] ne "CLOCK"} {
-            lappend outputs [list [$iterm getInst] [[$iterm getMTerm] getName]]
-          }
-        }
-        lappend paths $outputs
-      }
-    }
-    set swapped {}
-    foreach outputs $paths {
-      foreach output $outputs {
-        lassign $output inst terminal
-        set pin [get_pins "[$inst getName]/$terminal"]
-        set master [[$inst getMaster] getName]
-        if {[$inst getName] in $swapped || [regexp {^(ICG|DFF|SDF|DHL|DLL)} $master]} continue
-        if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> base flavour]} continue
-        if {[get_property $pin slack_max] < $setup_reserve} continue
-        set target [$db findMaster "$base[dict get $slower $flavour]"]
-        if {$target eq "NULL"} continue
-        $inst swapMaster $target
-        lappend swapped [$inst getName]
-        break
-      }
-    }
-    incr swaps [llength $swapped]
-    puts "Timing: hold round $round, [llength $swapped] cells given a slower threshold voltage"
-    if {![llength $swapped]} break
-  }
-  return $swaps
+  error "route_repaired_nets: the router found pins without access points in four sessions"
 }

@@ -37,21 +37,6 @@ if {![llength $marked] && ![timing_misses]} {
   return
 }
 
-# Slow the hold paths by threshold voltage first
-# A routed repair with hold buffers stopped on a pin without an access
-# point (DRT-1231) that the repair had not touched, however many nets
-# around it were unrouted. The swaps need no routing, and where they meet
-# timing and no marker is left, the stage ends there.
-if {![llength $marked] && [sta::worst_slack -max -corner SS] >= 0} {
-  set swaps [slow_hold_paths {SS FF} $hold_margin 30]
-  report_figures "threshold swaps" $block {SS FF}
-  if {![timing_misses]} {
-    puts "Timing: $swaps threshold swaps meet setup at SS and hold at SS and FF, no routing repair"
-    write_db $build/5_3_eco.odb
-    return
-  }
-}
-
 # Note every cell as it stands, to find the ones that the repair touches
 set before [cell_states $block]
 
@@ -67,17 +52,8 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 # Route the touched nets on the router's 12 threads
 # The router stops after 10 rounds, since markers that the first routing
-# left at two SRAM pins stayed through 20 later rounds.
-set_thread_count 12
-route_repaired_nets $block $build/reports/eco_drc.rpt 10
-set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
-puts "Routing: $antennas nets with antenna violations after the repair"
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-write_db $build/5_3_eco.odb
-
-# Report timing on extracted parasitics
-extract_corners $build/5_3_eco.spef {SS FF}
-report_figures "repaired route" $block {SS FF}
-report_cell_counts $block
+# left at two SRAM pins stayed through 20 later rounds. It runs in a session
+# of its own, and the finish stage times the result.
+write_db $build/5_3_eco_unrouted.odb
+route_repaired_nets $block $build/5_3_eco_unrouted.odb $build/5_3_eco.odb $build/reports/eco_drc.rpt 10 \
+  [join $routing_layers -] [join $clock_layers -]

@@ -25,15 +25,13 @@ report_figures "routed" $corners
 set before [cell_states $block]
 
 # Repair slew, setup and hold on the extracted parasitics
-# Hold is taken first by threshold swaps, which change no wire, and then by
-# buffers for a few passes, since on the global routes each hold buffer
-# rerouted nets in the crowded gcells over the stack.
+# Hold buffers are held to a few passes, since on the global routes each
+# of them rerouted nets in the crowded gcells over the stack.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 set max_wire_length 120
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-slow_hold_paths $corners 5 30
 repair_timing -hold -hold_margin 5 -max_passes 10 -max_buffer_percent 5
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 legalize_new_cells $block $before
@@ -42,23 +40,7 @@ puts "Timing: [llength $touched] nets rerouted after the repair"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 # Route the touched nets on the router's 12 threads, for 4 rounds as the
-# first routing
-set_thread_count 12
-route_repaired_nets $block $build/reports/eco_drc.rpt 4
+# first routing, in a session of its own; the finish stage times the result
+write_db $build/5_3_eco_unrouted.odb
+route_repaired_nets $block $build/5_3_eco_unrouted.odb $build/5_3_eco.odb $build/reports/eco_drc.rpt 4 M2-M7 M4-M7
 puts "Routing: [count_markers $build/reports/eco_drc.rpt] markers left after the repair"
-set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
-puts "Routing: $antennas nets with antenna violations after the repair"
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-write_db $build/5_3_eco.odb
-
-# Report timing on extracted parasitics
-extract_corners $build/5_3_eco.spef $corners
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {fanout capacitance slew} -digits 1 -corner SS > $build/reports/eco_setup.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 -corner FF \
-  > $build/reports/eco_hold_FF.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.txt
-report_clock_figures "repaired route" $block
-report_figures "repaired route" $corners
