@@ -140,3 +140,25 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - n/a
      - n/a
      - n/a
+   * - r12
+     - ebc_partition
+     - deaa9af
+     - empty build folder to GDS and views
+     - +29.9
+     - 0
+     - +10.1 (SS), +3.9 (FF)
+     - 0
+     - 0 markers
+     - 38,682
+     - 6,805
+   * - r13
+     - tehachapi_ebc
+     - 5b24d33
+     - trial of the tree balanced at global route, on r10's placement
+     - -161.5
+     - -953.5
+     - -12.0 (SS), -15.7 (FF)
+     - 0
+     - n/a
+     - n/a
+     - n/a
