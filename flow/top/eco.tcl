@@ -29,7 +29,7 @@ set before [cell_states $block]
 # of them rerouted nets in the crowded gcells over the stack.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-set max_wire_length 120
+set max_wire_length 160
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_passes 10 -max_buffer_percent 5

@@ -208,9 +208,13 @@ report_figures "global route balanced" $corners
 # progress in 20 minutes, since every delay buffer reroutes nets in the
 # crowded gcells over the stack. Slew is repaired again after setup,
 # since a buffer that the setup repair removed left a BUFx2 driving 96 fF
-# over 100 um in run r10.
+# over 100 um in run r10. Wires are cut at 160 um: a bank's read data to
+# the four partitions ran as one net of 66 fF behind a BUFx16f, whose far
+# end read 539 ps (run r13). The resizer warns that a limit under 151 um
+# adds delay, and at 120 um at placement it put 1,441 buffers on 845
+# nets, after which global routing overflowed in 77 gcells.
 set setup_margin 20
-set max_wire_length 120
+set max_wire_length 160
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -15,16 +15,13 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Buffer every port and repair slew, capacitance, fanout and wire length.
-# The case analysis on scan_en is lifted meanwhile: held constant, its net
-# to every scan flop would be neither buffered nor repaired. Wires are cut
-# at 120 um: a bank's read data to the four partitions ran as one net of
-# 66 fF behind a BUFx16f, and its far end read 539 ps at global route.
+# Buffer every port and repair slew, capacitance and fanout. The case
+# analysis on scan_en is lifted meanwhile: held constant, its net to every
+# scan flop would be neither buffered nor repaired.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 puts "Port buffers: [llength [get_cells -quiet input*]] inputs, [llength [get_cells -quiet output*]] outputs"
-set max_wire_length 120
-repair_design -max_wire_length $max_wire_length
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup on the slow corner
