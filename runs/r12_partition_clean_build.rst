@@ -103,3 +103,36 @@ The views give a register clock latency of 231.0 to 278.9 ps (mean
 worst 68.6 ps at a leaf buffer of lane 1's slot buffer; at FF three pins
 are over, at most 62.3 ps. The tree was not rebuilt for it in this run.
 Fill took 148,577 cells.
+
+Sign-off
+--------
+
+The first run of ``make signoff-partition`` on this build (``signoff run
+signoff/ebc_partition.toml -j 4 --record``, 31 minutes, beside the top's
+flow) ended SIGNOFF FAIL with 24 checks passed, and its only failures were
+the three rows that r09 had left in ``signoff/pending``:
+
+::
+
+   FAIL  lvs          7 of 8 items passed, 126 s
+           fail pending/*: nothing fails under the pending row ebc_partition:lvs: remove the row
+   FAIL  slack        36 of 37 items passed, 296 s
+           fail pending/*: nothing fails under the pending row ebc_partition:slack: remove the row
+   FAIL  routing      6 of 7 items passed, 1349 s
+           fail pending/*: nothing fails under the pending row ebc_partition:routing: remove the row
+
+With the rows removed (commit e82eed5) the second run passed every check:
+
+::
+
+   PASS  slack        36 of 36 items passed, 374 s
+   PASS  routing      6 of 6 items passed, 971 s
+   PASS  drc          3 of 3 items passed, 1652 s
+   PASS  mutants      2 of 2 items passed, 1776 s
+   SIGNOFF PASS ebc_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup slack +29.9 ps (func, SS), hold slack +3.9 ps (func,
+FF), IR drop 0.38% (2.7 mV), power 54.4 mW at the workload, lines and
+branches 100% covered, 26 of 30 mutants and 18 of 20 control mutants
+killed, and clock-pin slew 19.4 ps at TT as sign-off judges it. The drc
+check ran its deck on 50 of the die's 247 windows.
