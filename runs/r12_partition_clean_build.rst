@@ -134,5 +134,4 @@ With the rows removed (commit e82eed5) the second run passed every check:
 Its figures: setup slack +29.9 ps (func, SS), hold slack +3.9 ps (func,
 FF), IR drop 0.38% (2.7 mV), power 54.4 mW at the workload, lines and
 branches 100% covered, 26 of 30 mutants and 18 of 20 control mutants
-killed, and clock-pin slew 19.4 ps at TT as sign-off judges it. The drc
-check ran its deck on 50 of the die's 247 windows.
+killed. The drc check ran its deck on 50 of the die's 247 windows.
