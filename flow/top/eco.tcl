@@ -37,7 +37,7 @@ repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 legalize_new_cells $block $before
 set touched [unroute_changed_nets $block $before $marked]
 puts "Timing: [llength $touched] nets rerouted after the repair"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
 # Route the touched nets on the router's 12 threads, for 4 rounds as the
 # first routing, in a session of its own; the finish stage times the result

@@ -184,6 +184,9 @@ for {set round 1} {$round <= 4} {incr round} {
   puts [format "Clock: route balance round %d, branch means %.1f to %.1f ps, %d roots delayed" $round \
     [tcl::mathfunc::min {*}$means] $register_target [expr {[llength $delays] / 3}]]
   if {![llength $delays]} break
+
+  # The incremental routes keep the congested gcells that the first route
+  # let through, so they allow congestion as it did.
   global_route -start_incremental
   foreach {inst pin count} $delays {
     for {set buffer 0} {$buffer < $count} {incr buffer} {
@@ -191,7 +194,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_balance.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_balance.rpt
   estimate_parasitics -global_routing
 }
 report_clock_figures "global route balanced" $block
@@ -221,7 +224,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stack_usage "global route repaired" $build/reports/stack_usage_repair.txt
 
