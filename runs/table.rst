@@ -162,3 +162,14 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - n/a
      - n/a
      - n/a
+   * - r14
+     - tehachapi_ebc
+     - bebe1fc
+     - empty build folder, on r12's views; global route
+     - -439.6 (balanced, before repair)
+     - -25,177
+     - -17.8 (SS), -18.9 (FF)
+     - 1 gcell
+     - n/a
+     - n/a
+     - n/a
