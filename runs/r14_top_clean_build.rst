@@ -60,3 +60,10 @@ too, so the tree's latency grew by 140 ps over the four rounds. A target
 fixed at the first round's latest branch would keep it; that is not done
 yet. The worst clock-pin slew, 152.1 ps, is on the crossing net of bank 2's
 output gate, whose west registers are fed across the stack.
+
+The repair after the balance (``repair_design`` with wires cut at 160 um,
+then setup repair, under incremental routing) had run for 25 minutes on
+one thread without a line of output when this pass ended, and was
+stopped unfinished. Detailed routing, the repair stage on the routed top,
+fill, GDS, the top's sign-off, flat timing and the other own checks did
+not run on this build.
