@@ -26,7 +26,9 @@ OWN_CHECKS := flat-timing flat-timing-bad scan-final scan-final-bad xcheck-final
 # Every step runs, each prints a pass or fail line, and the last line
 # counts them. The partition's sign-off runs beside the top's flow, on
 # fewer jobs, once the partition's views and GDS are built, and the own
-# checks, which read both sign-off runs, wait for it.
+# checks, which read both sign-off runs, wait for it. Without the top's
+# layout the own checks fail unrun, since each would start the top's
+# failed stage again.
 PARTITION_SIGNOFF_JOBS ?= 4
 define signoff_step
 echo "== signoff: $(1)"; start=$$(date +%s); \
@@ -44,7 +46,12 @@ signoff:
 	$(call signoff_step,signoff-top); \
 	wait $$partition; cat $(SIGNOFF_BUILD)/signoff-partition.summary; \
 	for step in $(OWN_CHECKS); do \
-	  $(call signoff_step,$$step); \
+	  if [ -f $(TOP_FINAL)/6_final.gds ]; then \
+	    $(call signoff_step,$$step); \
+	  else \
+	    echo "signoff: $$step FAILED, not run since the top's layout was not built"; \
+	    echo "FAILED $$step" >> $(SIGNOFF_BUILD)/results; \
+	  fi; \
 	done
 	@passed=$$(grep -c '^passed' $(SIGNOFF_BUILD)/results); failed=$$(grep -c '^FAILED' $(SIGNOFF_BUILD)/results); \
 	  grep '^FAILED' $(SIGNOFF_BUILD)/results || true; \
