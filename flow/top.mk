@@ -127,12 +127,21 @@ $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_4_place.odb FORCE
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_stage,cts)
 
-# Global routing, congestion over the bank stack, repair and antennas
+# Global routing and congestion over the bank stack, saved with the
+# route's segments; then the tree's balance, repair and antennas on that
+# route
 $(TOP_BUILD)/global_route.stamp: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$< $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_ROUTE_STAGE))
+	$(call stamp,$< $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_ROUTE_STAGE))
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/global_route.stamp
+$(TOP_BUILD)/5_1_grt_routes.odb $(TOP_BUILD)/5_1_grt_routes.segments &: $(TOP_BUILD)/global_route.stamp
 	$(call top_stage,global_route)
+
+$(TOP_BUILD)/route_repair.stamp: $(TOP_BUILD)/5_1_grt_routes.odb $(TOP_BUILD)/5_1_grt_routes.segments FORCE
+	$(call stamp,$(TOP_BUILD)/5_1_grt_routes.odb $(TOP_BUILD)/5_1_grt_routes.segments $(TOP_FLOW)/route_repair.tcl \
+	  $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_ROUTE_STAGE))
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/route_repair.stamp
+	$(call top_stage,route_repair)
 
 # Detailed routing
 $(TOP_BUILD)/detail_route.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE

@@ -28,7 +28,7 @@ set before [cell_states $block]
 # Hold buffers are held to a few passes, since on the global routes each
 # of them rerouted nets in the crowded gcells over the stack.
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 set max_wire_length 160
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
