@@ -403,7 +403,15 @@ registers facing a partition are clocked with that partition's internal
 insertion delay taken into account, as flat timing shows it. The balance is
 set twice: on the placement estimate when the tree is built, and again on
 the global routes, where delay buffers ahead of every early branch, bank
-leaf and partition chain bring each to the latest branch.
+leaf and partition chain bring each to the latest branch of the first
+round, which stays the target for the later rounds.
+
+The top's global routing runs in two stages: the first route, which takes
+about 35 minutes over the crowded bank stack and is saved with its
+segments, and the tree's balance and the repair of slew and setup, which
+read the route back from the segments and reroute only the nets that
+change. Every incremental route allows the congestion that the first route
+let through.
 
 Port budgets at both levels count from the mean clock arrival at the port
 registers, so the insertion delay cancels at each level and does not eat

@@ -57,13 +57,28 @@ and balanced the tree in four rounds:
 The latest branch came later in every round (605.5, 619.6, 644.6 and
 668.0 ps), because each round's incremental routes moved other clock nets
 too, so the tree's latency grew by 140 ps over the four rounds. A target
-fixed at the first round's latest branch would keep it; that is not done
-yet. The worst clock-pin slew, 152.1 ps, is on the crossing net of bank 2's
+fixed at the first round's latest branch would keep it, and the stage
+now holds it there. The worst clock-pin slew, 152.1 ps, is on the crossing net of bank 2's
 output gate, whose west registers are fed across the stack.
 
 The repair after the balance (``repair_design`` with wires cut at 160 um,
-then setup repair, under incremental routing) had run for 25 minutes on
-one thread without a line of output when this pass ended, and was
-stopped unfinished. Detailed routing, the repair stage on the routed top,
+then setup repair, under incremental routing) ran on one thread without a
+line of progress and stopped after 40 minutes inside ``repair_design``,
+86 minutes into the stage:
+
+::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: global_route.tcl, 222 GRT-0232
+
+``global_route`` sets the router's congestion flag afresh at every call,
+and ``-start_incremental`` had been given without ``-allow_congestion``,
+so the routes that the resizer's edits started ran with congestion
+forbidden on a route that had one congested gcell. The incremental starts
+now allow congestion too, the balance holds the first round's target, and
+the stage is split in two: the first route, saved with its segments, and
+the balance and repair, which read the route back from them.
+
+Detailed routing, the repair stage on the routed top,
 fill, GDS, the top's sign-off, flat timing and the other own checks did
 not run on this build.
