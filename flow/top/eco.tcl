@@ -25,14 +25,16 @@ report_figures "routed" $corners
 set before [cell_states $block]
 
 # Repair slew, setup and hold on the extracted parasitics
-# Hold buffers are held to a few passes, since on the global routes each
-# of them rerouted nets in the crowded gcells over the stack.
+# On the extracted parasitics no edit reroutes anything until the end, so
+# hold repair runs to the end, within 5% of the cells in buffers. On the
+# routed top of run r10, ten passes left hold at -33.3 ps with 403
+# buffers, and a run without a pass limit met it with 588 (run r15).
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental -allow_congestion
 set max_wire_length 160
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_passes 10 -max_buffer_percent 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 legalize_new_cells $block $before
 set touched [unroute_changed_nets $block $before $marked]
