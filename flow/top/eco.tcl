@@ -29,8 +29,15 @@ set before [cell_states $block]
 # hold repair runs to the end, within 5% of the cells in buffers. On the
 # routed top of run r10, ten passes left hold at -33.3 ps with 403
 # buffers, and a run without a pass limit met it with 588 (run r15).
+#
+# The incremental route only gives the touched nets their guides, with
+# the gcells' capacity taken as unlimited, and the detailed router finds
+# the tracks. Against the real capacity it maze-routed the 1,745 touched
+# nets of the r10 layout for over 20 minutes without an end, and for 15
+# with 5 rounds against congestion; unlimited, it took 2 seconds for
+# 1,930 nets (run r15).
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -infinite_cap
 set max_wire_length 160
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
@@ -39,7 +46,8 @@ repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 legalize_new_cells $block $before
 set touched [unroute_changed_nets $block $before $marked]
 puts "Timing: [llength $touched] nets rerouted after the repair"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -infinite_cap \
+  -congestion_report_file $build/reports/congestion_eco.rpt
 
 # Route the touched nets on the router's 12 threads, for 4 rounds as the
 # first routing, in a session of its own; the finish stage times the result
