@@ -57,7 +57,7 @@ pdn-top: $(TOP_BUILD)/2_2_pdn.odb
 place-top: $(TOP_BUILD)/3_4_place.odb
 report-top: $(TOP_BUILD)/reports/place_timing.txt
 cts-top: $(TOP_BUILD)/4_cts.odb
-global-route-top: $(TOP_BUILD)/5_1_grt.odb
+global-route-top: $(TOP_BUILD)/5_1_grt_rerouted.odb
 route-top: $(TOP_BUILD)/5_2_route.odb
 eco-top: $(TOP_BUILD)/5_3_eco.odb
 final-top: $(TOP_BUILD)/6_final.gds
@@ -143,8 +143,16 @@ $(TOP_BUILD)/route_repair.stamp: $(TOP_BUILD)/5_1_grt_routes.odb $(TOP_BUILD)/5_
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/route_repair.stamp
 	$(call top_stage,route_repair)
 
+# A full route of the repaired netlist, whose guides the detailed router
+# takes
+$(TOP_BUILD)/global_reroute.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$< $(TOP_FLOW)/global_reroute.tcl $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_ROUTE_STAGE))
+
+$(TOP_BUILD)/5_1_grt_rerouted.odb: $(TOP_BUILD)/global_reroute.stamp
+	$(call top_stage,global_reroute)
+
 # Detailed routing
-$(TOP_BUILD)/detail_route.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
+$(TOP_BUILD)/detail_route.stamp: $(TOP_BUILD)/5_1_grt_rerouted.odb FORCE
 	$(call stamp,$< $(TOP_FLOW)/detail_route.tcl $(TOP_ROUTE_STAGE))
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/detail_route.stamp

@@ -1,0 +1,57 @@
+# Top-level global routing: a full route of the repaired netlist
+# The detailed router takes its guides from this route. On the guides that
+# the incremental routes of the balance and repair left, it still had
+# 16,537 markers after three of its four rounds, most of them on M2 and
+# M3, against 1,370 after two rounds on the guides of run r10. The 3,163
+# nets that those incremental routes changed had lost 54,000 of their
+# 107,000 guide boxes, most of them on M4 to M7, and M6 over the bank
+# stack held half the tracks that the first route had put there (run r15).
+
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_tree.tcl
+source [file dirname [info script]]/routing.tcl
+set corners {SS FF}
+set ::clock_tree_built 1
+load_corners $build/5_1_grt.odb $corners
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+free_scan_enable
+file mkdir $build/reports
+set_top_routing_layers
+
+# Route as the first route did, with the same limit on congested gcells
+file delete $build/reports/congestion_reroute.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_reroute.rpt \
+  -verbose
+set congested [count_markers $build/reports/congestion_reroute.rpt]
+puts "Routing: $congested congested gcells after the full route of the repaired netlist"
+set stack [bank_stack $block]
+report_stack_usage "full route of the repaired netlist" $build/reports/stack_usage_reroute.txt
+set congestion_limit 20
+if {$congested > $congestion_limit} {
+  write_db $build/5_1_grt_reroute_congested.odb
+  error "global_reroute: $congested gcells overflow, more than $congestion_limit, see $build/reports/congestion_reroute.rpt"
+}
+
+# Check antennas
+# The kit's technology LEF has no antenna rules and the library no diode,
+# so nothing can be repaired; the check must come out clean.
+set antennas [check_antennas -report_file $build/reports/reroute_antennas.rpt]
+puts "Routing: $antennas nets with antenna violations after the full route"
+if {$antennas > 0} {
+  error "global_reroute: $antennas nets break the antenna rules and the kit has no diode to repair them"
+}
+
+# Report timing on the new routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 -corner SS > $build/reports/reroute_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 -corner FF \
+  > $build/reports/reroute_hold_FF.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/reroute_electrical.txt
+report_clock_figures "full route" $block
+report_figures "full route" $corners
+
+write_guides $build/route.guide
+write_db $build/5_1_grt_rerouted.odb
