@@ -37,6 +37,9 @@ set before [cell_states $block]
 # mean, a bank's clock pin or a partition's pin plus its insertion delay.
 # The new buffers' nets have no parasitics until they are routed, which
 # counts their short wires as nothing.
+# The register branches come first, and the chains and bank leaves only
+# once no branch is early, since a bank's leaf hangs below a branch: taken
+# together, the banks got both delays and came 150 ps after the target.
 proc clock_balance_delays {block target insertion} {
   global delay_step
   set delays {}
@@ -45,6 +48,9 @@ proc clock_balance_delays {block target insertion} {
     if {$count > 0} {
       lappend delays [lindex $branch 0] [lindex $branch 1] $count
     }
+  }
+  if {[llength $delays]} {
+    return $delays
   }
   foreach {inst arrival} [clock_chain_arrivals $block $insertion] {
     set count [expr {int(($target - $arrival) / $delay_step + 0.25)}]
