@@ -148,6 +148,36 @@ puts "Timing: [llength $touched] nets rerouted after the repair"
 global_route -end_incremental -allow_congestion -infinite_cap \
   -congestion_report_file $build/reports/congestion_eco.rpt
 
+# Give every touched net without guides a guide over its pins
+# The incremental route left one delay buffer's net without guides in run
+# r15, which the detailed router then left unrouted after 27 minutes. The
+# guide covers the pins' bounding box, widened by 1 um, on M1 to M7, each
+# layer's box also standing for the via up to the next, as the router's
+# own guides do.
+set margin [expr {round(1.0 * $dbu)}]
+set guided 0
+foreach net $touched {
+  if {[llength [$net getGuides]] || [$net getWire] ne "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set bbox [$iterm getBBox]
+    lappend xs [$bbox xMin] [$bbox xMax]
+    lappend ys [$bbox yMin] [$bbox yMax]
+  }
+  if {![llength $xs]} continue
+  set rect [odb::Rect]
+  $rect init [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+  set db_tech [ord::get_db_tech]
+  foreach {layer_name via_name} {M1 M2 M2 M3 M3 M4 M4 M5 M5 M6 M6 M7 M7 M7} {
+    odb::dbGuide_create $net [$db_tech findLayer $layer_name] [$db_tech findLayer $via_name] $rect 0
+  }
+  incr guided
+  puts "Routing: [$net getName] had no guides and gets one over its pins"
+}
+puts "Routing: $guided touched nets given guides over their pins"
+
 # Route the touched nets on the router's 12 threads, for 4 rounds as the
 # first routing, in a session of its own; the finish stage times the result
 write_db $build/5_3_eco_unrouted.odb
