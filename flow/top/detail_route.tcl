@@ -28,6 +28,19 @@ if {![design_is_routed]} {
   error "detail_route: the design has unrouted nets"
 }
 
+# Rename nets that share a name with a cell
+# The tree's nets from the clock tree stage carry their driver's name. A
+# SPEF read back into OpenSTA leaves such a net without parasitics: in run
+# r15 the 79 tree nets so named read as pin loads alone, the routed tree
+# came out 200 ps early and uneven, and the repair stage balanced it on
+# those figures. Renamed, the same routes read 550.9 to 606.1 ps at the
+# spine registers and 343.8 to 348.7 ps at the partitions' pins.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # Save the routes before extraction
 write_db $build/5_2_route.odb
 
