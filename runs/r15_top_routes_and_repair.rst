@@ -149,3 +149,49 @@ the branches now come first and the leaves and chains after them:
 
 The repair's own figures count the new nets' wires as nothing; the finish
 stage times the result on a new extraction.
+
+The detailed router of the repair stage took 27 minutes for four rounds;
+its first session ended with one net unrouted, a delay buffer's net that
+the incremental route had left without guides, and wrote nothing. Such
+nets now get a guide over their pins. The second session ended with 356
+markers (``Routing: 356 markers left after the repair``).
+
+Final layout and the tree's nets without parasitics
+---------------------------------------------------
+
+The finish stage, which extracts anew, timed a tree far from the one
+that the repair stage had balanced:
+
+::
+
+   Finish: 596522 fill cells, build/tehachapi_ebc/6_final.odb and build/tehachapi_ebc/6_final.def written
+   Clock: final, 2772 spine registers at 671.1 to 771.0 ps, mean 738.4 ps, spread 99.9 ps
+   Clock: final, u_part_ne clk at 416.9 ps   u_part_nw 420.4   u_part_se 343.9   u_part_sw 343.6
+   Clock: final, worst clock-pin slew 226.4 ps at u_spine.g_bank__2__.u_bank.u_output_gate.u_icg_w/A, 29 of 4208 pins over 60 ps
+   Timing: final at SS, setup WNS -321.6 ps, TNS -122428.6 ps, hold WNS -61.3 ps, TNS -8762.2 ps
+   Timing: final at FF, setup WNS 69.1 ps, TNS 0.0 ps, hold WNS -57.6 ps, TNS -19923.7 ps
+
+Cause: the tree's nets made by the clock tree stage carry their driver's
+name (``clk_root`` drives net ``clk_root``), and a SPEF read back into
+OpenSTA leaves such a net without parasitics. In the detailed-route
+stage's report ``clk_root/Y`` drove 4.1 fF, in the final one 32.2 fF. The
+finish stage renames these nets before it extracts, so only its figures
+were right. Renamed and extracted, the routed database before the repair
+reads:
+
+::
+
+   renamed 79
+   Clock: renamed, extracted, 2772 spine registers at 550.9 to 606.1 ps, mean 585.6 ps, spread 55.2 ps
+   Clock: renamed, extracted, u_part_ne clk at 345.0 ps   u_part_nw 348.7   u_part_se 344.1   u_part_sw 343.8
+   Timing: renamed, extracted at SS, setup WNS -378.6 ps, TNS -148271.0 ps, hold WNS -15.7 ps, TNS -61.6 ps
+   Timing: renamed, extracted at FF, setup WNS 58.2 ps, TNS 0.0 ps, hold WNS -28.0 ps, TNS -1349.9 ps
+
+So the tree balanced on the global routes held after detailed routing
+(partitions' registers at about 601 to 606 ps against the spine's mean of
+585.6 ps), and the extracted balance of the repair stage, working on the
+unannotated tree, added 167 delay buffers that made the spine late
+against the partitions by 60 to 140 ps in the final layout. The
+detailed-route stage now renames the nets before it writes its database
+and SPEF (commit 143dd64); this final layout was built before that
+change, and the top's stages from detailed routing on are to run again.
