@@ -25,10 +25,11 @@ OWN_CHECKS := flat-timing flat-timing-bad scan-final scan-final-bad xcheck-final
 
 # Every step runs, each prints a pass or fail line, and the last line
 # counts them. The partition's sign-off runs beside the top's flow, on
-# fewer jobs, once the partition's views and GDS are built, and the own
-# checks, which read both sign-off runs, wait for it. Without the top's
-# layout the own checks fail unrun, since each would start the top's
-# failed stage again.
+# fewer jobs, once the partition's views and GDS are built, and the top's
+# sign-off waits for it, since its levels check reads the partition's run
+# of the same GDS: started beside it, the top's run failed that check
+# (run r15). Without the top's layout, the top's sign-off and the own
+# checks fail unrun, since each would start the top's failed stage again.
 PARTITION_SIGNOFF_JOBS ?= 4
 define signoff_step
 echo "== signoff: $(1)"; start=$$(date +%s); \
@@ -43,9 +44,9 @@ signoff:
 	@$(MAKE) --no-print-directory views-partition gds-partition
 	@( $(call signoff_step,signoff-partition,SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS)) ) \
 	  > $(SIGNOFF_BUILD)/signoff-partition.summary 2>&1 & partition=$$!; \
-	$(call signoff_step,signoff-top); \
+	$(call signoff_step,final-top); \
 	wait $$partition; cat $(SIGNOFF_BUILD)/signoff-partition.summary; \
-	for step in $(OWN_CHECKS); do \
+	for step in signoff-top $(OWN_CHECKS); do \
 	  if [ -f $(TOP_FINAL)/6_final.gds ]; then \
 	    $(call signoff_step,$$step); \
 	  else \
