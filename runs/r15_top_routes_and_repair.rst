@@ -195,3 +195,38 @@ against the partitions by 60 to 140 ps in the final layout. The
 detailed-route stage now renames the nets before it writes its database
 and SPEF (commit 143dd64); this final layout was built before that
 change, and the top's stages from detailed routing on are to run again.
+
+Sign-off
+--------
+
+``make signoff`` (commit 2e9c240) found both levels built, ran the
+partition's sign-off on 4 jobs beside the top's on 8, and then the own
+checks. The partition's run ended SIGNOFF PASS again on its r12 layout
+(27 passed, 2,247 s). The top's run (2,397 s):
+
+::
+
+   SIGNOFF FAIL tehachapi_ebc (not signed off): 21 passed; failed: ir, levels; open: routing, drc, lvs, slack, clocks, electrical
+
+- slack: setup -321.6 ps at SS (725 of 9,329 endpoints, -122.3 ns in
+  all), from ``u_spine.g_lane[2].u_queue.head_valid_reg`` to
+  ``u_spine.g_bank[0].u_arbiter.head_brick[8]_reg``; -62.3 ps at TT;
+  hold -61.3 ps at SS and -57.6 ps at FF (851 endpoints at FF), and the
+  output hold of ``scan_out[6]`` at -3.0 ps at FF;
+- electrical: 73 pins over the 320 ps slew limit at SS, worst
+  ``_20765_/B1`` at 0.977 ns;
+- clocks: port skew 64.2 ps at SS and 50.2 ps at TT against 47.05 ps;
+- routing: 350 markers, 295 of them within 15 um of the bank stack's east
+  edge (x = 185.1 um) at y = 140 to 220 um and 52 at its west edge;
+- drc: 29 markers in 7 rules at the same places, on the 259 of 1,292
+  windows that the deck read; lvs: 71 shorts;
+- ir: the drop is 1.78% (12.4 mV), under the 2% limit, so the check
+  failed only on its pending row, which is now removed;
+- levels: "no run of its own has judged this GDS": the partition's run
+  had not ended when the top's began. Run alone afterwards
+  (``--only levels``, its own folder) the check passed, and ``make
+  signoff`` now starts the top's run once the partition's has ended.
+
+The top's power reads 45.6 mW, against 262.2 mW in run r10; sign-off notes
+that the partitions count only as far as their timing views state power.
+The cause of the difference was not looked into.

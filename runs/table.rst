@@ -173,3 +173,14 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - n/a
      - n/a
      - n/a
+   * - r15
+     - tehachapi_ebc
+     - 2e9c240
+     - global route in stages, full route, detailed route, repair, GDS and sign-off
+     - -321.6 (sign-off)
+     - -122,300
+     - -61.3 (SS), -57.6 (FF)
+     - 5 gcells (full route)
+     - 350 markers, 29 DRC, 71 shorts
+     - 22,727
+     - 3,240
