@@ -230,3 +230,37 @@ checks. The partition's run ended SIGNOFF PASS again on its r12 layout
 The top's power reads 45.6 mW, against 262.2 mW in run r10; sign-off notes
 that the partitions count only as far as their timing views state power.
 The cause of the difference was not looked into.
+
+Own checks
+----------
+
+Run by the same ``make signoff`` on the final layouts of both levels:
+
+::
+
+   flat-timing: FAIL, 4 of 2 x 2 sessions failed
+   Flat: func at SS, setup WNS -321.6 ps, TNS -146905.5 ps, 1084 failing; hold WNS -72.5 ps, TNS -12501.2 ps, 421 failing
+   Flat: func at FF, setup WNS 53.0 ps, TNS 0.0 ps, 0 failing; hold WNS -61.8 ps, TNS -23463.0 ps, 1005 failing
+   Flat: shift at FF, setup WNS 1892.2 ps, TNS 0.0 ps, 0 failing; hold WNS -61.8 ps, TNS -21989.7 ps, 932 failing
+   flat-timing-bad: PASS, the check failed on setup as expected
+   SCAN PASS: 20 chains
+   xcheck-final-bad: PASS, the reset check failed on the open reset as expected
+   worst round trip 4 cycles, limit 8
+
+scan-final, scan-final-bad, xcheck-final, xcheck-final-bad,
+round-trip-final, round-trip-final-bad, layout-final (SLVT 0.0% in the
+partition and 1.2% at the top) and layout-final-bad passed. The run ended
+after 79 minutes:
+
+::
+
+   FAILED signoff-top
+   FAILED flat-timing
+   signoff: 10 passed, 2 failed
+
+Next
+----
+
+The top's stages from detailed routing on are to run again with the
+tree's nets renamed before the routed SPEF is written, so that the repair
+stage balances the tree that detailed routing made.
