@@ -184,3 +184,14 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - 350 markers, 29 DRC, 71 shorts
      - 22,727
      - 3,240
+   * - r16
+     - tehachapi_ebc
+     - c1d0f80
+     - r15 from detailed routing on, tree nets renamed; GDS and sign-off
+     - -338.6 (sign-off)
+     - -120,800
+     - -0.5 (SS), -1.8 (FF)
+     - 5 gcells (full route)
+     - 271 markers, 28 DRC, 68 shorts
+     - 22,802
+     - 3,231
