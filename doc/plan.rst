@@ -647,6 +647,15 @@ mirrored north and south partitions costs no crossing. The parser sits at the
 south end beside the ``pkt_*`` pins and the result merge at the north end
 beside the ``res_*`` pins.
 
+The frame write data comes from the parser's 256 beat registers and goes to
+all four banks, whose write-data pins face west (banks 0 and 1) and east
+(banks 2 and 3). Each bit therefore gets one buffer for each side's pair of
+banks, and the beat registers, their output inverters and both buffers are
+held south of the stack, so that each side's branch runs north in its own
+channel and no write-data wire crosses the stack. Left as one net a bit, the
+write data crossed the stack on M6 beside the banks' pins, where the router's
+markers lay (run r17).
+
 Pins
 ~~~~
 
@@ -743,7 +752,10 @@ The stack is 187.2 um high, which is 2,925 M6 tracks at 0.064 um. The straps
 are taken to need about 15% of them until the spine's grid is drawn, which
 leaves about 2,500. Four near lanes each need one 256-bit bus across the
 stack, 1,024 wires in all. Without pre-selection each near lane would need
-both far-side banks, 2,048 wires.
+both far-side banks, 2,048 wires. The banks' write data takes none of these
+tracks, since each side's banks have a branch of their own; on the layout of
+run r17, which had one net a bit, 290 nets that reach the banks' write-data
+pins had pins on both sides within the stack's height.
 
 The two far lanes of one end both cross the spine in the 92.16 um beyond the
 stack, which offers 1,920 M4 and 1,440 M6 tracks. Each takes the other

@@ -128,22 +128,30 @@ foreach {index orientation} {0 R0 2 MY 1 R0 3 MY} {
 # each stream's handshake stays short. A strip along the die edge stays
 # outside the regions for the port buffers. The regions guide global
 # placement only.
-proc guide {name patterns x0 y0 x1 y1} {
+proc guide_insts {name insts x0 y0 x1 y1} {
   global block
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "Region %s holds %d cells at x = %.2f to %.2f, y = %.2f to %.2f" $name \
+    [llength [$group getInsts]] $x0 $x1 $y0 $y1]
+}
+proc guide {name patterns x0 y0 x1 y1} {
+  global block
+  set insts {}
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
+        lappend insts $inst
         break
       }
     }
   }
-  puts [format "Region %s holds %d cells at x = %.2f to %.2f, y = %.2f to %.2f" $name \
-    [llength [$group getInsts]] $x0 $x1 $y0 $y1]
+  guide_insts $name $insts $x0 $y0 $x1 $y1
 }
 set guide_half_width 27.0
 set guide_depth [expr {2 * $grid}]
@@ -154,6 +162,79 @@ guide parser {u_spine.u_parser.* u_spine.u_control.*} \
 guide merge {u_spine.u_merge.* res_data*} \
   [expr {$spine_centre - $guide_half_width}] [expr {$die_height - $port_strip - 2 * $guide_depth}] \
   [expr {$spine_centre + $guide_half_width}] [expr {$die_height - $port_strip}]
+
+# Give each side's banks a write-data branch of their own. The parser's
+# beat registers feed all four banks, whose pins face west (banks 0 and 1)
+# and east (2 and 3), so a bit left as one net crosses the stack. In run
+# r17, 290 nets to the banks' write-data pins crossed the stack between
+# pins on both sides, on M6 beside the pins of bank 2, where most of the
+# router's markers lay. Each bit gets one buffer a side, and the beat
+# registers, their output inverters and both buffers are held south of the
+# stack, so that each branch runs north in its own side's channel and no
+# write-data wire crosses the stack. Global placement keeps the buffers
+# from the resizer.
+set branch_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set write_bits {}
+foreach mterm [$bank_master getMTerms] {
+  if {[regexp {^wd_in\[(\d+)\]$} [$mterm getName] -> bit]} {
+    lappend write_bits $bit
+  }
+}
+set write_sources {}
+set branches {west {} east {}}
+foreach bit [lsort -integer $write_bits] {
+  set side_pins {west {} east {}}
+  set net NULL
+  dict for {index inst} $banks {
+    set iterm [$inst findITerm "wd_in\[$bit\]"]
+    set side [expr {[$inst getOrient] eq "R0" ? "west" : "east"}]
+    dict lappend side_pins $side $iterm
+    if {$net eq "NULL"} {
+      set net [$iterm getNet]
+    } elseif {[$iterm getNet] ne $net} {
+      error "Write data bit $bit reaches the banks on more than one net"
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "Write data bit $bit has no driver"
+  }
+  # The register's QN drives an inverter that drives the banks
+  set driver_inst [$driver getInst]
+  lappend write_sources $driver_inst
+  foreach iterm [$driver_inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set from [[$iterm getNet] getFirstOutput]
+    if {$from ne "NULL" && [string match {*bank_write_data*_reg} [[$from getInst] getName]]} {
+      lappend write_sources [$from getInst]
+    }
+  }
+  foreach side {west east} {
+    set buffer [odb::dbInst_create $block $branch_master "write_data_${side}_$bit"]
+    set branch [odb::dbNet_create $block "write_data_${side}_$bit"]
+    $branch setSigType SIGNAL
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm [dict get $side_pins $side] {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    dict lappend branches $side $buffer
+  }
+}
+set write_registers [llength [lsearch -all -glob [lmap inst $write_sources {$inst getName}] *_reg]]
+puts [format "Write data: %d bits split into west and east branches, %d beat registers held south of the stack" \
+  [llength $write_bits] $write_registers]
+if {$write_registers != [llength $write_bits]} {
+  error "Found $write_registers beat registers for [llength $write_bits] write-data bits"
+}
+# Global placement diverged with the buffers in two regions of their own
+# beside the stack (GPL-0307, each region 11% full), so they share the
+# registers' region, whose west and east edges lie in the channels beside
+# the stack.
+guide_insts write_data [concat $write_sources [dict get $branches west] [dict get $branches east]] \
+  [expr {$spine_centre - $guide_half_width}] [expr {$port_strip + $guide_depth}] \
+  [expr {$spine_centre + $guide_half_width}] [expr {$stack_south - 2 * $grid}]
 
 # Keep rows only in the spine, where they start two rows in from the die's
 # south and north edges so the outer rails keep their vias. The
