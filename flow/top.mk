@@ -138,7 +138,7 @@ $(TOP_BUILD)/5_1_grt_routes.odb $(TOP_BUILD)/5_1_grt_routes.segments &: $(TOP_BU
 
 $(TOP_BUILD)/route_repair.stamp: $(TOP_BUILD)/5_1_grt_routes.odb $(TOP_BUILD)/5_1_grt_routes.segments FORCE
 	$(call stamp,$(TOP_BUILD)/5_1_grt_routes.odb $(TOP_BUILD)/5_1_grt_routes.segments $(TOP_FLOW)/route_repair.tcl \
-	  $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_ROUTE_STAGE))
+	  $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/partition_inputs.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_ROUTE_STAGE))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/route_repair.stamp
 	$(call top_stage,route_repair)
@@ -160,7 +160,8 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/detail_route.stamp
 
 # Repair on the routed database
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW)/eco.tcl flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_ROUTE_STAGE))
+	$(call stamp,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/partition_inputs.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+	  $(TOP_ROUTE_STAGE))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call top_stage,eco)

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_tree.tcl
 source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/partition_inputs.tcl
 set corners {SS FF}
 set ::clock_tree_built 1
 load_corners $build/5_1_grt_routes.odb $corners
@@ -108,6 +109,8 @@ global_route -start_incremental -allow_congestion
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+set driven [drive_partition_inputs 250 BUFx6f_ASAP7_75t_L partition_drive]
+puts "Timing: $driven nets into partition inputs over 250 ps of slew given a driving buffer"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
