@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_tree.tcl
+source [file dirname [info script]]/partition_inputs.tcl
 source flow/common/eco.tcl
 set corners {SS FF}
 set ::clock_tree_built 1
@@ -139,14 +140,83 @@ report_figures "extracted balance" $corners
 # a pin), and estimated on the global routes instead, the repair stopped
 # with RSZ-0074 on a net whose routes reached 64 of its 68 pins (run r17).
 # The touched nets get guides of their own below.
+#
+# The margins stand for the routes that the changed nets get: in run r17,
+# with 10 ps for setup and 5 ps for hold, the final extraction came out
+# 20.8 ps worse in setup and 11.7 ps worse in hold at FF than the repair
+# had reckoned.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set max_wire_length 160
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+repair_timing -setup -setup_margin 25 -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 5} message]} {
   puts "Timing: hold repair stopped at its limit of buffers, hold is left as the finish stage reports it ($message)"
 }
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+
+# Drive the nets that still break the slew limit on their routed wires
+# repair_design buffers a net by its Steiner tree, and a net that the
+# router took round the bank stack is far longer than that: after its last
+# pass in run r17 it found 34 slew violations and inserted one buffer, and
+# the layout went to sign-off with 55 pins over the limit, the worst at
+# 791 ps. Each such net gets a strong buffer at its driver, which then
+# drives the routed length; on run r17's final layout and parasitics this
+# took 24 nets and left no pin over the limit.
+proc slow_nets {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "slow_nets: no pin or port $name from the slew report"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [get_full_name $net] ni $nets} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  return $nets
+}
+set slew_buffers 0
+foreach name [slow_nets] {
+  set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    puts "Timing: $name breaks the slew limit and has no single cell driver, left as it is"
+    continue
+  }
+  lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found x y
+  incr slew_buffers
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $name \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name slew_drive_$slew_buffers -net_name slew_drive_net_$slew_buffers
+}
+puts "Timing: $slew_buffers nets over the slew limit after the repair given a driving buffer"
+set driven [drive_partition_inputs 290 BUFx6f_ASAP7_75t_L partition_drive_eco]
+puts "Timing: $driven nets into partition inputs over 290 ps of slew given a driving buffer"
+
+# Count a cell that changed only its threshold voltage as unchanged
+# The flavours share their footprint and pins (in the kit's views NAND2x1
+# and its flavours differ only in their implant layers), so the cell keeps
+# its place and its nets their wires. Counted as changed, such cells took every net
+# on them to the router: in a trial on run r17's routed layout with the
+# margins above, 1,705 nets were rerouted against 903.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] master location orient
+  set now [[$inst getMaster] getName]
+  if {$now eq $master || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} continue
+  if {[regsub {_ASAP7_75t_(L|SL|R)$} $now {}] eq [regsub {_ASAP7_75t_(L|SL|R)$} $master {}]} {
+    dict set before $name [list $now $location $orient]
+    incr swapped
+  }
+}
+puts "Timing: $swapped cells changed only their threshold voltage and keep their wires"
 legalize_new_cells $block $before
 set touched [unroute_changed_nets $block $before $marked]
 puts "Timing: [llength $touched] nets rerouted after the repair"
