@@ -181,19 +181,7 @@ proc slow_nets {} {
   }
   return $nets
 }
-set slew_buffers 0
-foreach name [slow_nets] {
-  set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
-  if {[llength $drivers] != 1} {
-    puts "Timing: $name breaks the slew limit and has no single cell driver, left as it is"
-    continue
-  }
-  lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found x y
-  incr slew_buffers
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $name \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name slew_drive_$slew_buffers -net_name slew_drive_net_$slew_buffers
-}
+set slew_buffers [drive_nets [slow_nets] BUFx6f_ASAP7_75t_L slew_drive]
 puts "Timing: $slew_buffers nets over the slew limit after the repair given a driving buffer"
 set driven [drive_partition_inputs 290 BUFx6f_ASAP7_75t_L partition_drive_eco]
 puts "Timing: $driven nets into partition inputs over 290 ps of slew given a driving buffer"

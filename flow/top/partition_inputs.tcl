@@ -1,4 +1,4 @@
-# Top-level repair at the partitions' input pins
+# Top-level driving buffers, for nets into the partitions' input pins and others
 
 # Give every net whose slew at a partition input pin exceeds the threshold
 # (ps) a strong buffer at its driver, and return how many were buffered
@@ -20,11 +20,17 @@ proc drive_partition_inputs {threshold buffer_cell prefix} {
       lappend nets [get_full_name $net]
     }
   }
+  return [drive_nets $nets $buffer_cell $prefix]
+}
+
+# Give each named net a buffer of the given cell at its driver, which then
+# drives all of the net's loads, and return how many were buffered
+proc drive_nets {names buffer_cell prefix} {
   set count 0
-  foreach name $nets {
+  foreach name $names {
     set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
     if {[llength $drivers] != 1} {
-      puts "Timing: $name reaches a partition input over the slew threshold and has no single cell driver, left as it is"
+      puts "Timing: $name has no single cell driver and gets no driving buffer"
       continue
     }
     lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found x y
