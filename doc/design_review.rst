@@ -63,7 +63,9 @@ marked as not run yet has no result so far.
        tracks.
      - global route of the top with its congestion map over the bank stack
        (runs r08 and r10: no overflow after 30 rounds, with M5 88 to 89%,
-       M6 65 to 67% and M7 64 to 67% of the tracks over the stack in use)
+       M6 65 to 67% and M7 64 to 67% of the tracks over the stack in use;
+       run r18, where the banks' write data has a branch for each side's
+       banks and no longer crosses: M6 55.9 to 57.3%, no congested gcell)
    * - R5
      - The credit loop is 4 cycles, so 4 credits allowed exactly one request
        a cycle, and every stage added on the request or credit wires cut the

@@ -411,13 +411,19 @@ takes about 35 minutes over the crowded bank stack and is saved with its
 segments; the tree's balance and the repair of slew and setup, which read
 the route back from the segments and reroute only the nets that change,
 every incremental route allowing the congestion that the first route let
-through; and a full route of the repaired netlist, with layers assigned by
-resistance on the placement estimate's slack, whose guides the detailed
-router takes. On the routed layout a repair stage balances the tree again
-on the extracted parasitics and repairs slew, setup and hold. The nets
-that it changes are estimated on placement, and each gets guides of its
-own before it is routed again: a net whose pins span more than 20 um runs
-on M4 to M7 between its pins.
+through, and which also give every net whose slew at a partition input
+exceeds 250 ps a strong buffer at its driver; and a full route of the
+repaired netlist, with layers assigned by resistance on the placement
+estimate's slack, whose guides the detailed router takes. The partition's
+timing view gives its input pins no slew limit and takes its input checks
+with no slew at them, so the top holds those slews down itself. On the
+routed layout a repair stage balances the tree again on the extracted
+parasitics and repairs slew, setup (25 ps margin) and hold (15 ps margin),
+and gives a driving buffer to each net still over the slew limit and each
+partition input over 290 ps. The nets that it changes are estimated on
+placement, and each gets guides of its own before it is routed again: a
+net whose pins span more than 20 um runs on M4 to M7 between its pins. A
+cell that changed only its threshold voltage keeps its wires.
 
 Port budgets at both levels count from the mean clock arrival at the port
 registers, so the insertion delay cancels at each level and does not eat

@@ -19,15 +19,15 @@ tehachapi_ebc,bench_bricks_per_kcycle,2653
 tehachapi_ebc,bench_cycles,18225
 tehachapi_ebc,bench_workload_end_ns,17130
 tehachapi_ebc,bench_workload_start_ns,9423
-tehachapi_ebc,cell_area_um2,3239.98
+tehachapi_ebc,cell_area_um2,3355.3
 tehachapi_ebc,core_area_um2,125187
 tehachapi_ebc,die_area_um2,125187
 tehachapi_ebc,excepted_endpoints,0
 tehachapi_ebc,exceptions,2
-tehachapi_ebc,hold_slack_ns,-0.006606
+tehachapi_ebc,hold_slack_ns,0.008446
 tehachapi_ebc,period_ns,0.941
-tehachapi_ebc,power_mw,262.459
-tehachapi_ebc,setup_slack_ns,-0.009345
+tehachapi_ebc,power_mw,261.86
+tehachapi_ebc,setup_slack_ns,0.011183
 tehachapi_ebc,synth_cells,15703
 tehachapi_ebc,timed_endpoints,18808
-tehachapi_ebc,wire_length_um,716191
+tehachapi_ebc,wire_length_um,656145

@@ -207,3 +207,15 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - 583 markers, 61 DRC, 27 shorts
      - 22,663
      - 3,240
+   * - r18
+     - tehachapi_ebc
+     - 2437261
+     - from the floorplan on: write-data branches a side, driven partition
+       inputs, wider repair margins; GDS and sign-off
+     - met (sign-off)
+     - 0.0
+     - met (SS and FF)
+     - none (full route)
+     - 1,095 markers, 205 DRC, 27 shorts
+     - 22,844
+     - 3,355

@@ -11,8 +11,7 @@ proc set_top_routing_layers {} {
 
   # Give M6 its full capacity
   # Over the bank stack M6 is the only horizontal layer left, and the near
-  # lanes' taps and the banks' write data cross there; elsewhere it is
-  # lightly used.
+  # lanes' taps cross there; elsewhere it is lightly used.
   set_global_routing_layer_adjustment M6 0.0
 }
 
