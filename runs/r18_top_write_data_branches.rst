@@ -256,12 +256,30 @@ cells swapped to SLVT). Flat timing, which failed by 102.7 ps in run r17,
 now passes: the nets into partition pins over 250 ps of slew were driven at
 global route (257 nets) and on the routed layout (26 more).
 
+Trial: branch buffers moved into the channels
+----------------------------------------------
+
+In a scratch folder from this run's floorplan, global placement was
+followed by a move of each side's 512 branch buffers into its channel
+below the stack (x = 6 to 18 um beyond the stack's edge, y = 2 to 14 um
+below it); in this run the placer had spread them over x = 150 to 193 um,
+208 of the west and 172 of the east buffers under the stack's own x range. The first global route then read M7 over the
+stack's three southern strips at 52.8 to 55.8% against 63.7 to 65.2%, and
+every other strip within 2 points; M6 over the stack stayed at 56.0%. The
+branches still ran west under the stack: their repeaters (``wire551`` at
+x = 172.1 um, y = 83.9 um for ``write_data_east_11``) were inserted by the
+repair inside timing-driven global placement, while the buffers stood in
+their region, and did not move with them. The trial was stopped after the
+repair at global route and its databases are not used further.
+
 Next
 ----
 
 The markers now sit where the east write-data branches reach bank 2's pins
 across the stack's M6 from above, beside that bank's read-data pins. The
-branches' repeaters should stand in the east channel, so that the branches
-run north beside the stack and enter the pins on M4 from the east, and the
-repair stage's routing should be given guides that respect the gcells'
-capacity; neither has been tried.
+branches and their repeaters should stand in the east channel, so that the
+branches run north beside the stack and enter the pins on M4 from the
+east: for that the repeaters that timing-driven placement inserts on the
+branches must go with the buffers, or be removed and inserted again after
+the move. The repair stage's routing should be given guides that respect
+the gcells' capacity. Neither has been done.
