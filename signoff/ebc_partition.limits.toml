@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 129.60 by 181.44 um
+[[goal]]
+figure = "die_area_um2"
+min = 23514
+max = 23515
