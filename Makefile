@@ -18,7 +18,7 @@ PART_SOURCES := $(sort $(wildcard rtl/*.sv))
 PART_SDC := constraints/$(PART).func.sdc constraints/$(PART).shift.sdc
 PART_STAGE := flow/common/kit.tcl $(PART_FLOW)/stage.tcl $(PART_SETTINGS) $(PART_SDC)
 PART_ENV := DESIGN=$(PART) BUILD=$(PART_BUILD) SETTINGS=$(PART_SETTINGS) PLATFORM=$(PLATFORM)
-PART_VIEWS := $(addprefix $(PART_BUILD)/views/$(PART),.lef .v .sdc \
+PART_VIEWS := $(addprefix $(PART_BUILD)/views/$(PART),.lef .v .func.sdc .shift.sdc \
   $(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage
@@ -114,7 +114,7 @@ $(PART_BUILD)/$(PART).lef $(PART_BUILD)/$(PART)_SS.lib &: $(PART_BUILD)/abstract
 	@ln -sf $(PART)_SS.lib $(PART_BUILD)/$(PART)_slow.lib
 
 # Stages after placement, with the timing of both corners
-PART_ROUTE_STAGE := $(PART_STAGE) $(PART_FLOW)/corners.tcl flow/common/measure.tcl
+PART_ROUTE_STAGE := $(PART_STAGE) $(PART_FLOW)/corners.tcl flow/common/measure.tcl flow/common/clock_slew.tcl
 
 # Clock tree and timing repair
 $(PART_BUILD)/cts.stamp: $(PART_BUILD)/3_place.odb FORCE
@@ -175,13 +175,16 @@ $(PART_BUILD)/6_final.gds: $(PART_BUILD)/gds.stamp
 
 # Hand-off views of the routed partition: abstract, netlist and SDC, then
 # SPEF and Liberty for each corner, each corner in a session of its own
+# Each view's header names RUN and the commit that wrote it.
+PART_VIEW_ENV = VIEW_RUN=$(RUN) VIEW_COMMIT=$(shell git rev-parse --short HEAD)
+
 $(PART_BUILD)/views.stamp: $(PART_BUILD)/6_final.odb FORCE
-	$(call stamp,$< $(PART_FLOW)/views.tcl $(PART_ROUTE_STAGE))
+	$(call stamp,$< $(PART_FLOW)/views.tcl flow/common/view_header.tcl $(PART_ROUTE_STAGE))
 
 $(PART_VIEWS) &: $(PART_BUILD)/views.stamp
-	$(call openroad,$(PART_FLOW)/views.tcl,VIEW_CORNER=SS,_SS)
-	$(call openroad,$(PART_FLOW)/views.tcl,VIEW_CORNER=TT,_TT)
-	$(call openroad,$(PART_FLOW)/views.tcl,VIEW_CORNER=FF,_FF)
+	$(call openroad,$(PART_FLOW)/views.tcl,$(PART_VIEW_ENV) VIEW_CORNER=SS,_SS)
+	$(call openroad,$(PART_FLOW)/views.tcl,$(PART_VIEW_ENV) VIEW_CORNER=TT,_TT)
+	$(call openroad,$(PART_FLOW)/views.tcl,$(PART_VIEW_ENV) VIEW_CORNER=FF,_FF)
 
 # Floorplan and scan targets on the placed design
 check-floorplan-partition: $(PART_BUILD)/3_place.odb

@@ -152,10 +152,7 @@ estimate_parasitics -placement
 # middle of its loads, and one already there, with a single load or right
 # after a clock gate is upsized. The tree must
 # meet the 60 ps clock-pin slew limit at the slow corner once routed, so
-# it is repaired to 50 ps on the placement estimate.
-set clock_slew_target 50.0
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
-  BUFx24_ASAP7_75t_L}
+# it is repaired on the placement estimate to the target in the settings.
 set move_limit [expr {10 * $dbu}]
 for {set round 1} {$round <= 8} {incr round} {
   set repaired {}

@@ -3,6 +3,7 @@ source flow/partition/stage.tcl
 source flow/partition/corners.tcl
 source flow/common/measure.tcl
 source flow/common/eco.tcl
+source flow/common/clock_slew.tcl
 set ::clock_tree_built 1
 load_corners $build/5_2_route.odb {SS FF}
 set block [ord::get_db_block]
@@ -29,10 +30,13 @@ proc timing_misses {} {
   if {[sta::worst_slack -max -corner SS] < 0} {
     incr misses
   }
+  if {[lindex [worst_clock_slew [ord::get_db_block]] 0] > $::clock_slew_routed_target} {
+    incr misses
+  }
   return $misses
 }
 if {![llength $marked] && ![timing_misses]} {
-  puts "Timing: routed layout meets setup at SS and hold at SS and FF and has no marker, no repair"
+  puts "Timing: routed layout meets setup at SS, hold at SS and FF and the clock slew target, and has no marker, no repair"
   file copy -force $build/5_2_route.odb $build/5_3_eco.odb
   return
 }
@@ -45,6 +49,7 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+upsize_clock_drivers [clock_tree_pins $block] $clock_slew_routed_target $clock_sizes
 legalize_new_cells $block $before
 set touched [unroute_changed_nets $block $before $marked]
 puts "Timing: [llength $touched] nets rerouted after the repair"

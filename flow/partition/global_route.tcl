@@ -2,6 +2,7 @@
 source flow/partition/stage.tcl
 source flow/partition/corners.tcl
 source flow/common/measure.tcl
+source flow/common/clock_slew.tcl
 set ::clock_tree_built 1
 load_corners $build/4_cts.odb {SS FF}
 set block [ord::get_db_block]
@@ -23,6 +24,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+
+# Upsize the clock drivers whose pins the routes leave slow
+# This comes after the repairs, since a timing repair that follows the
+# upsizing in the same incremental route stopped with EST-0104
+# (inconsistent parasitics state).
+upsize_clock_drivers [clock_tree_pins $block] $clock_slew_route_target $clock_sizes
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -56,6 +56,17 @@ set m6_pairs_per_unit 2
 set place_density 0.65
 set buffer_cell BUFx2_ASAP7_75t_L
 
+# Clock tree
+# The tree must meet the 60 ps clock-path limit at SS once routed. It is
+# repaired to 50 ps on the placement estimate, to 50 ps again on the global
+# routes and to 57 ps on the extracted routes, since the routed tree reads
+# up to 20 ps slower than its placement estimate.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  BUFx24_ASAP7_75t_L}
+set clock_slew_target 50.0
+set clock_slew_route_target 50.0
+set clock_slew_routed_target 57.0
+
 # Scan
 set scan_chains 4
 set scan_master SDFHx1_ASAP7_75t_L

@@ -1,7 +1,12 @@
 # Partition hand-off views
 source flow/partition/stage.tcl
 source flow/partition/corners.tcl
+source flow/common/view_header.tcl
 set corner $::env(VIEW_CORNER)
+if {$::env(VIEW_COMMIT) eq ""} {
+  error "views: no commit given in VIEW_COMMIT"
+}
+set made "run $::env(VIEW_RUN), commit $::env(VIEW_COMMIT), written by flow/partition/views.tcl"
 set views $build/views
 file mkdir $views
 
@@ -20,11 +25,75 @@ set dbu [$block getDbUnitsPerMicron]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $views/${design}_$corner.spef
+add_view_header $views/${design}_$corner.spef "//" "$design $corner parasitics, $made"
 read_spef $views/${design}_$corner.spef
 
-# Write the timing view
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-puts "Views: $views/${design}_$corner.lib and .spef"
+# Write the timing view at several input slews
+# write_timing_model gives each input check a single value, taken at the
+# input slew that is set. The model is written at four slews up to the
+# inputs' limit, and the checks of the four are joined into tables indexed
+# by the pin's own slew, so that the top reads each check at the slew that
+# it gives the pin.
+set view_slews {5 50 125 250}
+set input_slew_limit 250
+set clock_slew_limit 60
+set values {}
+foreach slew $view_slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  set model $views/${design}_${corner}_$slew.lib
+  write_timing_model -library_name ${design}_$corner -cell_name $design $model
+  set in [open $model]
+  set text [read $in]
+  close $in
+  file delete $model
+  set found {}
+  foreach {match value} [regexp -all -inline {_constraint\(scalar\) \{\s*values\("([^"]+)"\);} $text] {
+    lappend found $value
+  }
+  if {![llength $found] || ([llength $values] && [llength $found] != [llength [lindex $values 0]])} {
+    error "Views: the model at $slew ps holds [llength $found] input checks, against [llength [lindex $values 0]]"
+  }
+  lappend values $found
+}
+
+# Join the checks into tables
+# The last model written gives the text around the tables.
+set index [join [lmap slew $view_slews {format %.4f $slew}] ", "]
+set template "  lu_table_template(input_slew) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"$index\");\n  \}\n"
+set start [string first "  lu_table_template(" $text]
+if {$start < 0} {
+  error "Views: no table template in the model"
+}
+set text "[string range $text 0 [expr {$start - 1}]]$template[string range $text $start end]"
+set joined ""
+set check 0
+set position 0
+foreach range [regexp -all -inline -indices {(?:rise|fall)_constraint\(scalar\) \{\s*values\("[^"]+"\);} $text] {
+  lassign $range first last
+  set kind [string range $text $first [expr {[string first _ $text $first] - 1}]]
+  set row [join [lmap column $values {lindex $column $check}] ", "]
+  append joined [string range $text $position [expr {$first - 1}]] "${kind}_constraint(input_slew) \{\n          values(\"$row\");"
+  set position [expr {$last + 1}]
+  incr check
+}
+append joined [string range $text $position end]
+
+# Give every input pin its slew limit: the clock pin the clock-path limit,
+# the others the slew at which the partition was closed
+set out [open $views/${design}_$corner.lib w]
+set pin ""
+foreach line [split $joined \n] {
+  regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin
+  puts $out $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent]} {
+    set limit [expr {$pin eq "clk" ? $clock_slew_limit : $input_slew_limit}]
+    puts $out [format "%smax_transition : %.4f;" $indent $limit]
+  }
+}
+close $out
+add_view_header $views/${design}_$corner.lib "/*" "$design $corner timing view, $made"
+puts [format "Views: %s with %d input checks in tables over %s ps, inputs limited to %d ps and the clock to %d ps" \
+  $views/${design}_$corner.lib $check [join $view_slews ", "] $input_slew_limit $clock_slew_limit]
 
 # Report the corner: slack, the tree's latency and skew, and clock-pin
 # slew over the whole tree
@@ -55,9 +124,16 @@ if {$corner ne "SS"} {
   exit
 }
 
-# Write the netlist and the constraints as read
+# Write the netlist and the constraints of each mode as read
 write_verilog -remove_cells [list FILLER* TAPCELL*] $views/$design.v
-write_sdc -no_timestamp $views/$design.sdc
+add_view_header $views/$design.v "//" "$design netlist, $made"
+set ::timing_model_view 0
+read_sdc $sdc_func
+write_sdc -no_timestamp $views/$design.func.sdc
+add_view_header $views/$design.func.sdc "#" "$design func mode constraints, $made"
+read_sdc $sdc_shift
+write_sdc -no_timestamp $views/$design.shift.sdc
+add_view_header $views/$design.shift.sdc "#" "$design shift mode constraints, $made"
 
 # Block M1 to M6 for the top, except its M6 bands
 # The partition routes everywhere below M6 and between the bands, so the
@@ -116,4 +192,5 @@ while {[gets $in line] >= 0} {
 close $in
 close $out
 file delete $views/$design.lef.full
-puts "Views: $views/$design.lef with $reserved_layer open in units $reserved_units, $design.v and $design.sdc"
+add_view_header $views/$design.lef "#" "$design abstract, $made"
+puts "Views: $views/$design.lef with $reserved_layer open in units $reserved_units, $design.v, $design.func.sdc and $design.shift.sdc"
