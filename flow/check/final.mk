@@ -21,7 +21,7 @@ FINAL_SCAN = SCAN_PART_ODB=$(FINAL_PART_ODB) SCAN_PART_CHAINS=$(FINAL_PART_CHAIN
   SCAN_BAD_DIR=$(FINAL_BUILD)/scan_bad SCAN_JOBS=$(FINAL_JOBS) SCAN_MODELS="$(FINAL_MODELS)"
 
 .PHONY: final-netlists scan-final scan-final-bad xcheck-final xcheck-final-bad \
-  round-trip-final round-trip-final-bad layout-final layout-final-bad
+  round-trip-final round-trip-final-bad layout-final layout-final-bad clock-slew-final clock-slew-final-bad
 
 # Netlists of the final databases
 # The netlists are written again whenever a database or its path changes,
@@ -178,3 +178,92 @@ layout-final-bad: $(FINAL_PART_ODB) $(FINAL_TOP_ODB)
 	else \
 	  tail -20 $(FINAL_LAYOUT_BAD)/make.log; echo "layout-final-bad: FAIL, the SLVT check did not run"; exit 1; \
 	fi
+
+# Clock-path slew at every pin of both trees, in every mode and corner
+# Each level, mode and corner is a session of its own, because the delays
+# of several corners mix in one session, and FINAL_JOBS of them run at
+# once. The limit is the constraints' clock-path transition, the clock-pin
+# slew that sign-off holds at the typical corner. The databases are no
+# prerequisites, so the check never starts a build, and a missing one
+# fails its sessions.
+FINAL_CLOCK_SLEW_DIR ?= $(FINAL_BUILD)/clock_slew
+FINAL_CLOCK_SLEW_LEVELS ?= partition top
+FINAL_CLOCK_SLEW_LIMIT := 60
+FINAL_PART_SPEF ?= $(dir $(FINAL_PART_ODB))6_final.spef
+FINAL_TOP_SPEF ?= $(dir $(FINAL_TOP_ODB))6_final.spef
+FINAL_PART_VIEWS ?= $(dir $(FINAL_PART_ODB))views
+
+# Sessions of the levels given, named LEVEL_MODE_CORNER
+final_clock_slew_sessions = $(foreach level,$(1),$(foreach corner,SS TT FF,$(foreach mode,func shift,$(level)_$(mode)_$(corner))))
+
+FINAL_CLOCK_SLEW_ENV_partition = SETTINGS=$(PART_SETTINGS) BUILD=$(dir $(FINAL_PART_ODB)) PLATFORM=$(PLATFORM) \
+  CLOCK_SLEW_ODB=$(FINAL_PART_ODB) CLOCK_SLEW_SPEF=$(FINAL_PART_SPEF)
+FINAL_CLOCK_SLEW_ENV_top = $(TOP_ENV) TOP_BUILD=$(dir $(FINAL_TOP_ODB)) TOP_PART_LEF=$(FINAL_PART_VIEWS)/ebc_partition.lef \
+  TOP_PART_LIB=$(FINAL_PART_VIEWS)/ebc_partition_SS.lib \
+  $(foreach corner,SS TT FF,TOP_PART_LIB_$(corner)=$(FINAL_PART_VIEWS)/ebc_partition_$(corner).lib) \
+  CLOCK_SLEW_ODB=$(FINAL_TOP_ODB) CLOCK_SLEW_SPEF=$(FINAL_TOP_SPEF)
+
+# Run one session and keep its exit status beside its log
+# The target itself never fails, so that every session runs and the
+# summary judges them all.
+$(FINAL_CLOCK_SLEW_DIR)/%.log:
+	@echo "== clock-slew-final: $(subst _, ,$*)"
+	@$(FINAL_CLOCK_SLEW_ENV_$(word 1,$(subst _, ,$*))) CLOCK_SLEW_LEVEL=$(word 1,$(subst _, ,$*)) \
+	  CLOCK_SLEW_MODE=$(word 2,$(subst _, ,$*)) CLOCK_SLEW_CORNER=$(word 3,$(subst _, ,$*)) \
+	  CLOCK_SLEW_LIMIT=$(FINAL_CLOCK_SLEW_LIMIT) CLOCK_SLEW_REPORT=$(@:.log=.txt) \
+	  $(FINAL_OPENROAD) flow/check/clock_slew.tcl > $@.run 2>&1; echo $$? > $(@:.log=.status); mv $@.run $@
+	@grep -E '^(Clock slew:|CLOCK SLEW) ' $@ || tail -20 $@
+
+clock-slew-final:
+	@rm -rf $(FINAL_CLOCK_SLEW_DIR)
+	@mkdir -p $(FINAL_CLOCK_SLEW_DIR)
+	@$(MAKE) --no-print-directory -k -j $(FINAL_JOBS) \
+	  $(addprefix $(FINAL_CLOCK_SLEW_DIR)/,$(addsuffix .log,$(call final_clock_slew_sessions,$(FINAL_CLOCK_SLEW_LEVELS)))) || true
+	@echo "== clock-slew-final: results"
+	@failed=""; \
+	for session in $(call final_clock_slew_sessions,$(FINAL_CLOCK_SLEW_LEVELS)); do \
+	  log=$(FINAL_CLOCK_SLEW_DIR)/$$session.log; \
+	  grep -hs '^CLOCK SLEW ' $$log || echo "CLOCK SLEW FAIL $$session, no result in $$log"; \
+	  if [ "$$(cat $(FINAL_CLOCK_SLEW_DIR)/$$session.status 2>/dev/null)" != 0 ] || ! grep -qs '^CLOCK SLEW PASS' $$log; then \
+	    failed="$$failed $$session"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "clock-slew-final: FAIL in$$failed"; exit 1; \
+	fi; \
+	echo "clock-slew-final: PASS, no clock pin over $(FINAL_CLOCK_SLEW_LIMIT) ps in $(FINAL_CLOCK_SLEW_LEVELS) at SS, TT and FF, func and shift"
+
+# The partition's sessions on a copy of its database in which the tree
+# buffer with the widest net is a two-drive buffer; passes only when every
+# session fails with its worst pin on that buffer's net
+FINAL_CLOCK_SLEW_BAD := $(FINAL_BUILD)/clock_slew_bad
+
+clock-slew-final-bad:
+	@rm -rf $(FINAL_CLOCK_SLEW_BAD)
+	@mkdir -p $(FINAL_CLOCK_SLEW_BAD)
+	@WEAK_SOURCE_ODB=$(FINAL_PART_ODB) WEAK_ODB=$(FINAL_CLOCK_SLEW_BAD)/ebc_partition.odb \
+	  WEAK_LOADS=$(FINAL_CLOCK_SLEW_BAD)/loads.txt \
+	  $(FINAL_OPENROAD) tests/cases/final_weak_clock.tcl > $(FINAL_CLOCK_SLEW_BAD)/weak.log 2>&1 \
+	  || (tail -20 $(FINAL_CLOCK_SLEW_BAD)/weak.log; exit 1)
+	@grep '^Weak: ' $(FINAL_CLOCK_SLEW_BAD)/weak.log
+	@echo "== clock-slew-final-bad: partition clock slew with the weak buffer"
+	@if $(MAKE) --no-print-directory clock-slew-final FINAL_PART_ODB=$(FINAL_CLOCK_SLEW_BAD)/ebc_partition.odb \
+	    FINAL_PART_SPEF=$(FINAL_PART_SPEF) FINAL_CLOCK_SLEW_LEVELS=partition \
+	    FINAL_CLOCK_SLEW_DIR=$(FINAL_CLOCK_SLEW_BAD)/check > $(FINAL_CLOCK_SLEW_BAD)/make.log 2>&1; then \
+	  tail -5 $(FINAL_CLOCK_SLEW_BAD)/make.log; echo "clock-slew-final-bad: FAIL, the check passed the weak buffer"; exit 1; \
+	fi; \
+	missed=""; \
+	for session in $(call final_clock_slew_sessions,partition); do \
+	  log=$(FINAL_CLOCK_SLEW_BAD)/check/$$session.log; \
+	  pin=$$(sed -n 's/^CLOCK SLEW FAIL .*, worst [0-9.]* ps at \([^ ,]*\), .*/\1/p' $$log 2>/dev/null); \
+	  if [ -n "$$pin" ] && grep -qxF "$$pin" $(FINAL_CLOCK_SLEW_BAD)/loads.txt; then \
+	    grep '^CLOCK SLEW ' $$log; \
+	  else \
+	    missed="$$missed $$session"; \
+	  fi; \
+	done; \
+	if [ -n "$$missed" ]; then \
+	  tail -20 $(FINAL_CLOCK_SLEW_BAD)/make.log; \
+	  echo "clock-slew-final-bad: FAIL, the check did not fail at the weak buffer's loads in$$missed"; exit 1; \
+	fi; \
+	echo "clock-slew-final-bad: PASS, the check failed at the weak buffer's loads in every mode and corner as expected"
