@@ -5,8 +5,8 @@ TOP_FINAL := build/tehachapi_ebc
 
 .PHONY: all signoff signoff-partition signoff-top own-checks
 
-# Hand-off views of the partition and the top's GDS
-all: views-partition gds-partition final-top
+# Hand-off views of both levels
+all: views-partition gds-partition final-top views-top
 
 # Full sign-off runs, each in a folder of its own, with their figures
 # added to runs/signoff.csv
@@ -21,7 +21,8 @@ signoff-top: $(TOP_FINAL)/6_final.gds
 # Own checks on the final layouts and netlists, each with its failure on a
 # bad input
 OWN_CHECKS := flat-timing flat-timing-bad scan-final scan-final-bad xcheck-final xcheck-final-bad \
-  round-trip-final round-trip-final-bad layout-final layout-final-bad
+  round-trip-final round-trip-final-bad layout-final layout-final-bad clock-slew-final clock-slew-final-bad \
+  check-bumps-top check-bumps-top-bad
 
 # Every step runs, each prints a pass or fail line, and the last line
 # counts them. The partition's sign-off runs beside the top's flow, on
@@ -46,7 +47,7 @@ signoff:
 	  > $(SIGNOFF_BUILD)/signoff-partition.summary 2>&1 & partition=$$!; \
 	$(call signoff_step,final-top); \
 	wait $$partition; cat $(SIGNOFF_BUILD)/signoff-partition.summary; \
-	for step in signoff-top $(OWN_CHECKS); do \
+	for step in views-top signoff-top $(OWN_CHECKS); do \
 	  if [ -f $(TOP_FINAL)/6_final.gds ]; then \
 	    $(call signoff_step,$$step); \
 	  else \

@@ -4,6 +4,7 @@
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+set_max_transition 60 -clock_path [get_clocks clk]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

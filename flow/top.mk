@@ -138,7 +138,7 @@ $(TOP_BUILD)/5_1_grt_routes.odb $(TOP_BUILD)/5_1_grt_routes.segments &: $(TOP_BU
 
 $(TOP_BUILD)/route_repair.stamp: $(TOP_BUILD)/5_1_grt_routes.odb $(TOP_BUILD)/5_1_grt_routes.segments FORCE
 	$(call stamp,$(TOP_BUILD)/5_1_grt_routes.odb $(TOP_BUILD)/5_1_grt_routes.segments $(TOP_FLOW)/route_repair.tcl \
-	  $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/partition_inputs.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_ROUTE_STAGE))
+	  $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/drive_nets.tcl flow/common/clock_slew.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_ROUTE_STAGE))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/route_repair.stamp
 	$(call top_stage,route_repair)
@@ -160,7 +160,8 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/detail_route.stamp
 
 # Repair on the routed database
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/partition_inputs.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+	$(call stamp,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/drive_nets.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/routing.tcl \
+	  flow/common/clock_slew.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
 	  $(TOP_ROUTE_STAGE))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
@@ -205,3 +206,88 @@ check-floorplan-top-bad: $(TOP_BUILD)/3_4_place.odb
 	@$(TOP_ENV) TOP_CHECK_ODB=$(TOP_BUILD)/3_4_place.odb TOP_BAD_ODB=$(TOP_BUILD)/bad/3_4_place.odb \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/break_floorplan.tcl
 	@$(TOP_ENV) TOP_CHECK_ODB=$(TOP_BUILD)/bad/3_4_place.odb $(TOP_OPENROAD) $(TOP_FLOW)/check_floorplan.tcl
+
+# Hand-off views from the final database: Liberty and SPEF for each
+# corner, each corner in a session of its own, the netlist and abstract
+# with the slow corner, then the constraints of each mode. Each view's
+# header names RUN and the commit that wrote it; the GDS is linked.
+RUN ?= unnamed
+TOP_VIEWS_DIR := $(TOP_BUILD)/views
+TOP_VIEWS := $(addprefix $(TOP_VIEWS_DIR)/tehachapi_ebc,.lef .v .func.sdc .shift.sdc \
+  $(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
+TOP_VIEW_SDC := constraints/tehachapi_ebc.func.sdc constraints/tehachapi_ebc.shift.sdc
+TOP_PART_LIB_TT ?= $(TOP_PART_BUILD)/views/ebc_partition_TT.lib
+TOP_VIEW_ENV = VIEW_RUN=$(RUN) VIEW_COMMIT=$(shell git rev-parse --short HEAD) TOP_PART_LIB_TT=$(TOP_PART_LIB_TT)
+
+# Run one views session with its log; the arguments are its variables
+# and the log's suffix
+define top_view
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "== top: views $(2)"
+	@$(TOP_ENV) $(TOP_VIEW_ENV) $(1) $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_BUILD)/logs/views_$(2).log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/logs/views_$(2).log; exit 1)
+	@grep -E '^(Views|Timing):' $(TOP_BUILD)/logs/views_$(2).log || true
+endef
+
+.PHONY: views-top bumps-top check-bumps-top check-bumps-top-bad
+
+views-top: $(TOP_VIEWS)
+
+$(TOP_BUILD)/views.stamp: $(TOP_BUILD)/6_final.odb FORCE
+	$(call stamp,$< $(TOP_FLOW)/views.tcl flow/common/view_header.tcl $(TOP_ROUTE_STAGE) $(TOP_VIEW_SDC) \
+	  $(TOP_PART_LIB_TT))
+
+$(TOP_VIEWS) &: $(TOP_BUILD)/views.stamp
+	$(call top_view,VIEW_CORNER=SS,SS)
+	$(call top_view,VIEW_CORNER=TT,TT)
+	$(call top_view,VIEW_CORNER=FF,FF)
+	$(call top_view,VIEW_MODE=func TOP_SDC=constraints/tehachapi_ebc.func.sdc,func)
+	$(call top_view,VIEW_MODE=shift TOP_SDC=constraints/tehachapi_ebc.shift.sdc,shift)
+	@test -f $(TOP_BUILD)/6_final.gds || (echo "views: no GDS at $(TOP_BUILD)/6_final.gds"; exit 1)
+	@ln -sfn ../6_final.gds $(TOP_VIEWS_DIR)/tehachapi_ebc.gds
+
+# Supply bumps for the drop analysis, listed from the M9 straps of the
+# final database into the sign-off configuration's included file
+TOP_BUMPS ?= signoff/tehachapi_ebc.bumps.toml
+TOP_BUMPS_BUILD := $(TOP_BUILD)/bumps
+
+define top_bumps
+	@mkdir -p $(TOP_BUILD)/logs
+	@BUMPS_ODB=$(TOP_BUILD)/6_final.odb BUMPS_OUT=$(1) $(TOP_OPENROAD) $(TOP_FLOW)/bumps.tcl \
+	  > $(TOP_BUILD)/logs/bumps.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/bumps.log; exit 1)
+	@grep '^Bumps: ' $(TOP_BUILD)/logs/bumps.log
+endef
+
+bumps-top: $(TOP_BUILD)/6_final.odb
+	$(call top_bumps,$(TOP_BUMPS))
+
+# Compare a list with the one listed afresh; the argument is the list
+define compare_bumps
+if cmp -s $(1) $(TOP_BUMPS_BUILD)/tehachapi_ebc.bumps.toml; then \
+  echo "check-bumps-top: PASS, $(1) equals the list from $(TOP_BUILD)/6_final.odb"; \
+else \
+  diff $(1) $(TOP_BUMPS_BUILD)/tehachapi_ebc.bumps.toml | head -6 | cut -c 1-160; \
+  echo "check-bumps-top: FAIL, $(1) differs from the list from $(TOP_BUILD)/6_final.odb; run make bumps-top"; \
+  false; \
+fi
+endef
+
+# The committed list must equal one listed afresh
+check-bumps-top: $(TOP_BUILD)/6_final.odb
+	$(call top_bumps,$(TOP_BUMPS_BUILD)/tehachapi_ebc.bumps.toml)
+	@$(call compare_bumps,$(TOP_BUMPS))
+
+# The same check on a copy with one point moved by 0.1 um; passes only
+# when the check fails
+check-bumps-top-bad: $(TOP_BUILD)/6_final.odb
+	$(call top_bumps,$(TOP_BUMPS_BUILD)/tehachapi_ebc.bumps.toml)
+	@sed '0,/13\.600\]/s//13.700]/' $(TOP_BUMPS) > $(TOP_BUMPS_BUILD)/bad.toml
+	@! cmp -s $(TOP_BUMPS) $(TOP_BUMPS_BUILD)/bad.toml || (echo "check-bumps-top-bad: FAIL, no point was moved"; exit 1)
+	@if ( $(call compare_bumps,$(TOP_BUMPS_BUILD)/bad.toml) ) > $(TOP_BUMPS_BUILD)/bad.log 2>&1; then \
+	  cat $(TOP_BUMPS_BUILD)/bad.log; echo "check-bumps-top-bad: FAIL, the check passed the moved point"; exit 1; \
+	elif grep -q '^check-bumps-top: FAIL' $(TOP_BUMPS_BUILD)/bad.log; then \
+	  cut -c 1-100 $(TOP_BUMPS_BUILD)/bad.log; \
+	  echo "check-bumps-top-bad: PASS, the check failed on the moved point as expected"; \
+	else \
+	  cat $(TOP_BUMPS_BUILD)/bad.log; echo "check-bumps-top-bad: FAIL, the check did not run"; exit 1; \
+	fi

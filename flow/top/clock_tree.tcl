@@ -98,3 +98,120 @@ proc clock_branches {block} {
   }
   return $branches
 }
+
+# Clock buffer sizes, smallest first, and the clock-pin slew targets on the
+# routes
+# The tree must meet the 60 ps clock-path limit at SS once routed. Its
+# drivers are upsized to 50 ps on the global routes and to 57 ps on the
+# extracted routes: in run r18 the worst pin read 97.1 ps on the global
+# routes and 76.9 ps on the final layout, a feed buffer driving 126 um.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_slew_route_target 50.0
+set clock_slew_routed_target 57.0
+
+# Balance the tree on the global routes
+# Each branch that comes early against the target gets delay buffers ahead
+# of its root, then each early bank its leaf, and each early partition its
+# chain, for up to four rounds of incremental routes. With no target
+# given, the latest branch of the first round sets it, and it stays there.
+# The target is returned.
+proc balance_on_routes {label block insertion register_target report} {
+  global delay_step
+  for {set round 1} {$round <= 4} {incr round} {
+    set branches [clock_branches $block]
+    set means [lmap branch $branches {mean_arrival [lindex $branch 2]}]
+    if {$register_target eq ""} {
+      set register_target [tcl::mathfunc::max {*}$means]
+    }
+    set delays {}
+    foreach branch $branches mean $means {
+      set count [expr {int(($register_target - $mean) / $delay_step + 0.25)}]
+      if {$count > 0} {
+        lappend delays [lindex $branch 0] [lindex $branch 1] $count
+      }
+    }
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[regexp {^(u_part_\w+)_clock_1$} $name -> partition]} {
+        set arrival [get_property [get_pins $partition/clk] arrival_max_rise]
+        set wanted [expr {$register_target - $insertion}]
+      } elseif {[string match *u_sram_clock $name]} {
+        set bank_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
+        set arrival [get_property $bank_pin arrival_max_rise]
+        set wanted $register_target
+      } else {
+        continue
+      }
+      set count [expr {int(($wanted - $arrival) / $delay_step + 0.25)}]
+      if {$count > 0} {
+        lappend delays $inst A $count
+      }
+    }
+    puts [format "Clock: %s balance round %d, branch means %.1f to %.1f ps, %d roots delayed" $label $round \
+      [tcl::mathfunc::min {*}$means] $register_target [expr {[llength $delays] / 3}]]
+    if {![llength $delays]} break
+
+    # The incremental routes keep the congested gcells that the first route
+    # let through, so they allow congestion as it did. The flag goes on
+    # -start_incremental too, since global_route sets it afresh at every
+    # call and the updates during the edits route under it: without it the
+    # repair in run r14 stopped inside repair_design with GRT-0232 after 40
+    # minutes on one thread.
+    global_route -start_incremental -allow_congestion
+    foreach {inst pin count} $delays {
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        delay_clock_input $inst $pin
+      }
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    estimate_parasitics -global_routing
+  }
+  return $register_target
+}
+
+# Split the clock nets that stay slow at the largest driver
+# A net whose driver has no larger size and still leaves a pin over the
+# limit gets a buffer of that size halfway between the driver and the
+# middle of its farther half of loads, which then drives that half, so
+# that neither wire runs the whole way. In run r18 a BUFx12f drove three
+# delay buffers and the next feed buffer over 126 um, and their inputs
+# read 73 to 77 ps on the final layout. The new buffers' delay is left to
+# the balance that follows.
+proc split_clock_nets {block pins limit sizes} {
+  global dbu
+  set largest [lindex $sizes end]
+  set split {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver_pin]} continue
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+    if {[[$driver getMaster] getName] ne $largest || [get_full_name $net] in $split} continue
+    lappend split [get_full_name $net]
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+      lappend loads [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    set loads [lsort -real -index 1 $loads]
+    set far {}
+    set x 0
+    set y 0
+    foreach entry [lrange $loads [expr {[llength $loads] / 2}] end] {
+      lappend far [lindex $entry 0]
+      set x [expr {$x + [lindex $entry 2]}]
+      set y [expr {$y + [lindex $entry 3]}]
+    }
+    set x [expr {($x / [llength $far] + $driver_x) / 2}]
+    set y [expr {($y / [llength $far] + $driver_y) / 2}]
+    insert_buffer -load_pins $far -buffer_cell $largest -buffer_name clock_split -net_name clock_split_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  puts "Clock: [llength $split] clock nets split for pins over [format %.0f $limit] ps at the largest driver"
+  return [llength $split]
+}

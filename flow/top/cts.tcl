@@ -355,8 +355,6 @@ estimate_parasitics -placement
 # pulls its single load next to it. The tree is repaired to 45 ps on the
 # placement estimate, to leave room for the routes.
 set clock_slew_target 45.0
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set move_limit [expr {10 * $dbu}]
 set clock_moved {}
 proc repair_clock_slew {round} {

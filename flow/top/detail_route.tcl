@@ -9,13 +9,13 @@ free_scan_enable
 file mkdir $build/reports
 
 # Route on M2 to M7 with the guides from global routing
-# The router runs on 12 threads, fixed so that the result repeats, and
-# stops after 4 rounds; the markers left are reported. From round 4 on each
-# round took about 9 minutes and removed a few of the last 90 markers.
+# The router runs on 12 threads, fixed so that the result repeats, for up
+# to 16 rounds; it stops on its own once no marker is left, and the markers
+# left are reported. Stopped after 4 rounds, run r18 kept 301 markers.
 set_thread_count 12
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/maze.log \
-  -droute_end_iter 4 -verbose 1
+  -droute_end_iter 16 -verbose 1
 
 # Count the router's markers
 puts "Routing: [count_markers $build/reports/route_drc.rpt] markers left by the detailed router"

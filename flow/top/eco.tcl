@@ -2,7 +2,9 @@
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_tree.tcl
-source [file dirname [info script]]/partition_inputs.tcl
+source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/drive_nets.tcl
+source flow/common/clock_slew.tcl
 source flow/common/eco.tcl
 set corners {SS FF}
 set ::clock_tree_built 1
@@ -183,8 +185,9 @@ proc slow_nets {} {
 }
 set slew_buffers [drive_nets [slow_nets] BUFx6f_ASAP7_75t_L slew_drive]
 puts "Timing: $slew_buffers nets over the slew limit after the repair given a driving buffer"
-set driven [drive_partition_inputs 290 BUFx6f_ASAP7_75t_L partition_drive_eco]
-puts "Timing: $driven nets into partition inputs over 290 ps of slew given a driving buffer"
+for {set round 1} {$round <= 3} {incr round} {
+  if {![llength [upsize_clock_drivers [clock_tree_pins $block] $clock_slew_routed_target $clock_sizes]]} break
+}
 
 # Count a cell that changed only its threshold voltage as unchanged
 # The flavours share their footprint and pins (in the kit's views NAND2x1
@@ -209,76 +212,24 @@ legalize_new_cells $block $before
 set touched [unroute_changed_nets $block $before $marked]
 puts "Timing: [llength $touched] nets rerouted after the repair"
 
-# Give every touched net guides of its own
-# A net whose pins span at most 20 um (half perimeter) gets the pins'
-# bounding box, widened by 1 um, on M1 to M7. A longer one gets a box
-# around each pin on M1 to M3 and the bounding box on M4 to M7 only, so
-# that its length runs on the wider layers: in run r16 the nets that the
-# repair left behind ran up to 187 um on M2 and M3 beside the bank stack.
-# Each layer's box also stands for the via up to the next, as the router's
-# own guides do. The old guides of a touched net go first, since they
-# follow its old route. In a trial on run r16's routed layout with every
-# touched net so guided, short ones too, and 4 rounds of routing, the
-# repair met setup within 0.5 ps at SS and left 522 markers, against 277
-# (run r17); short nets keep every layer, since M4 beside the stack is
-# 99% in use and a short net held off M2 and M3 needs a via stack there.
-set margin [expr {round(1.0 * $dbu)}]
-set db_tech [ord::get_db_tech]
-set short_span [expr {round(20.0 * $dbu)}]
-set guided 0
-set promoted 0
-proc add_guides {net rect layers} {
-  set db_tech [ord::get_db_tech]
-  foreach {layer_name via_name} $layers {
-    odb::dbGuide_create $net [$db_tech findLayer $layer_name] [$db_tech findLayer $via_name] $rect 0
-  }
-}
-proc widened_rect {x0 y0 x1 y1 margin} {
-  set rect [odb::Rect]
-  $rect init [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
-  return $rect
-}
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} continue
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    lappend boxes [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend boxes [$bterm getBBox]
-  }
-  if {![llength $boxes]} continue
-  $net clearGuides
-  set xs {}
-  set ys {}
-  foreach bbox $boxes {
-    lappend xs [$bbox xMin] [$bbox xMax]
-    lappend ys [$bbox yMin] [$bbox yMax]
-  }
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set y1 [tcl::mathfunc::max {*}$ys]
-  set span_rect [widened_rect $x0 $y0 $x1 $y1 $margin]
-  if {($x1 - $x0) + ($y1 - $y0) <= $short_span} {
-    add_guides $net $span_rect {M1 M2 M2 M3 M3 M4 M4 M5 M5 M6 M6 M7 M7 M7}
-  } else {
-    foreach bbox $boxes {
-      add_guides $net [widened_rect [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax] $margin] {M1 M2 M2 M3 M3 M4}
-    }
-    add_guides $net $span_rect {M4 M5 M5 M6 M6 M7 M7 M7}
-    incr promoted
-  }
-  incr guided
-}
-puts "Routing: $promoted of the touched nets span more than 20 um and are guided on M4 to M7"
-puts "Routing: $guided touched nets given guides over their pins"
+# Give the touched nets guides from a global route of the whole layout
+# The global route of every net stands for the routed layout's use of each
+# gcell, so the touched nets' guides go round the crowded ones. In run r18
+# guides drawn over each touched net's pins, which ignore the gcells'
+# capacity, took the router from 301 to 1,087 markers, most of them by
+# bank 2's pins, among them a short of obs_data[634] to a VSS strap on M6
+# that the first routing did not have. The nets that keep their wires are
+# left as they are.
+set_top_routing_layers
+global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $build/reports/congestion_eco.rpt
+puts "Routing: [count_markers $build/reports/congestion_eco.rpt] congested gcells on the guides of the repair"
 
 # Route the touched nets on the router's 12 threads in a session of its
 # own; the finish stage times the result
-# With the long nets held to M4 to M7, the router's rounds ended at 28,041,
-# 1,887, 1,169, 587 and 522 markers in the trial of run r17, still
-# falling, so it runs two rounds more than the first routing.
+# The router runs for up to 16 rounds and stops on its own once no marker
+# is left: in the trial of run r17 its rounds ended at 28,041, 1,887,
+# 1,169, 587 and 522 markers, still falling.
 write_db $build/5_3_eco_unrouted.odb
-route_repaired_nets $block $build/5_3_eco_unrouted.odb $build/5_3_eco.odb $build/reports/eco_drc.rpt 6 M2-M7 M4-M7
+route_repaired_nets $block $build/5_3_eco_unrouted.odb $build/5_3_eco.odb $build/reports/eco_drc.rpt 16 M2-M7 M4-M7
 puts "Routing: [count_markers $build/reports/eco_drc.rpt] markers left after the repair"

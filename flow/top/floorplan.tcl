@@ -25,7 +25,13 @@ set partition [[ord::get_db] findMaster ebc_partition]
 set part_width [um [$partition getWidth]]
 set part_height [um [$partition getHeight]]
 set grid 8.64
-set spine_width [expr {9 * $grid}]
+# Make the spine 11 units wide
+# At 9 units the rows beside each bank's pin edge were 17.9 um wide, and
+# the first global route put M3, M5 and M7 at 93%, 93% and 91% of their
+# tracks beside bank 2's pins, where the detailed router left its markers
+# (run r18). At 11 units the same route reads 82%, 85% and 75% there, and
+# at 10 units 90%, 92% and 86% (runs r20b and r20a).
+set spine_width [expr {11 * $grid}]
 set channel $grid
 set die_width [expr {2 * $part_width + $spine_width}]
 set die_height [expr {2 * $part_height + $channel}]

@@ -51,6 +51,31 @@ if {$antennas > 0} {
   error "global_reroute: $antennas nets break the antenna rules and the kit has no diode to repair them"
 }
 
+# Balance the tree again on the new routes, then repair setup and hold
+# The full route moves the tree's own routes. In run r18 the south
+# partitions' clk pins came 60 ps later on it than on the first route,
+# and hold at FF went from -20.9 ps unrepaired on the first route to -8.6 ps
+# on the full route and -10.4 ps after detailed routing, which then moved
+# the clock pins by 18 ps at most. The tree is therefore balanced on these
+# routes, and setup and hold are repaired with margins that cover the
+# detailed router's changes. The few cells that this adds are routed
+# incrementally.
+estimate_parasitics -global_routing
+report_figures "full route read" $corners
+set insertion [partition_insertion_delay [partition_view SS]]
+detailed_placement
+balance_on_routes "full route" $block $insertion "" $build/reports/congestion_reroute_balance.rpt
+read_sdc $::env(TOP_SDC)
+free_scan_enable
+estimate_parasitics -global_routing
+report_figures "full route balanced" $corners
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_reroute_repair.rpt
+
 # Report timing on the new routes
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \

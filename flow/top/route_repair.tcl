@@ -5,7 +5,8 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_tree.tcl
 source [file dirname [info script]]/routing.tcl
-source [file dirname [info script]]/partition_inputs.tcl
+source [file dirname [info script]]/drive_nets.tcl
+source flow/common/clock_slew.tcl
 set corners {SS FF}
 set ::clock_tree_built 1
 load_corners $build/5_1_grt_routes.odb $corners
@@ -19,6 +20,27 @@ read_global_route_segments $build/5_1_grt_routes.segments
 set stack [bank_stack $block]
 estimate_parasitics -global_routing
 report_figures "global route read back" $corners
+
+# Repair slow clock edges on the routes, ahead of the balance
+# Each slow pin's driver takes a larger size, and a net still slow at the
+# largest one is split. The tree must meet the 60 ps clock-path limit at
+# SS; the routes read the tree slower than the final extraction (97.1
+# against 76.9 ps at the worst pin in run r18), so drivers are upsized to
+# the route target and nets split only over the limit itself. The buffers
+# go in first, since a resizer command after a master swap in one
+# incremental route stopped with EST-0104 in the partition's flow. The
+# legalizer runs first, since insert_buffer crashed before it had been set
+# up in a session (see below).
+detailed_placement
+global_route -start_incremental -allow_congestion
+split_clock_nets $block [clock_tree_pins $block] 60.0 $clock_sizes
+for {set round 1} {$round <= 3} {incr round} {
+  if {![llength [upsize_clock_drivers [clock_tree_pins $block] $clock_slew_route_target $clock_sizes]]} break
+}
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_clock_slew.rpt
+estimate_parasitics -global_routing
+report_clock_figures "global route clock slew repaired" $block
 
 # Balance the tree on the routes
 # The routed tree drifts from the placement estimate by branch: in run r10
@@ -34,56 +56,7 @@ report_figures "global route read back" $corners
 # legalizer had been set up in this session.
 set insertion [partition_insertion_delay [partition_view SS]]
 detailed_placement
-for {set round 1} {$round <= 4} {incr round} {
-  set branches [clock_branches $block]
-  set means [lmap branch $branches {mean_arrival [lindex $branch 2]}]
-  if {$round == 1} {
-    set register_target [tcl::mathfunc::max {*}$means]
-  }
-  set delays {}
-  foreach branch $branches mean $means {
-    set count [expr {int(($register_target - $mean) / $delay_step + 0.25)}]
-    if {$count > 0} {
-      lappend delays [lindex $branch 0] [lindex $branch 1] $count
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^(u_part_\w+)_clock_1$} $name -> partition]} {
-      set arrival [get_property [get_pins $partition/clk] arrival_max_rise]
-      set wanted [expr {$register_target - $insertion}]
-    } elseif {[string match *u_sram_clock $name]} {
-      set bank_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
-      set arrival [get_property $bank_pin arrival_max_rise]
-      set wanted $register_target
-    } else {
-      continue
-    }
-    set count [expr {int(($wanted - $arrival) / $delay_step + 0.25)}]
-    if {$count > 0} {
-      lappend delays $inst A $count
-    }
-  }
-  puts [format "Clock: route balance round %d, branch means %.1f to %.1f ps, %d roots delayed" $round \
-    [tcl::mathfunc::min {*}$means] $register_target [expr {[llength $delays] / 3}]]
-  if {![llength $delays]} break
-
-  # The incremental routes keep the congested gcells that the first route
-  # let through, so they allow congestion as it did. The flag goes on
-  # -start_incremental too, since global_route sets it afresh at every
-  # call and the updates during the edits route under it: without it the
-  # repair in run r14 stopped inside repair_design with GRT-0232 after 40
-  # minutes on one thread.
-  global_route -start_incremental -allow_congestion
-  foreach {inst pin count} $delays {
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-      delay_clock_input $inst $pin
-    }
-  }
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_balance.rpt
-  estimate_parasitics -global_routing
-}
+set register_target [balance_on_routes route $block $insertion "" $build/reports/congestion_balance.rpt]
 report_clock_figures "global route balanced" $block
 
 # Read the constraints again, so that the port budgets count from the
@@ -109,8 +82,9 @@ global_route -start_incremental -allow_congestion
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
-set driven [drive_partition_inputs 250 BUFx6f_ASAP7_75t_L partition_drive]
-puts "Timing: $driven nets into partition inputs over 250 ps of slew given a driving buffer"
+for {set round 1} {$round <= 3} {incr round} {
+  if {![llength [upsize_clock_drivers [clock_tree_pins $block] $clock_slew_route_target $clock_sizes]]} break
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
