@@ -62,7 +62,8 @@
       "order": "+test=order +seed=1",
       "random_1": "+test=random +seed=1",
       "random_2": "+test=random +seed=2",
-      "datapath": "+test=datapath +seed=1"
+      "datapath": "+test=datapath +seed=1",
+      "headers": "+test=headers +seed=1"
     }
   },
   "spec": "doc/interface.rst",

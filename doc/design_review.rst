@@ -6,6 +6,8 @@ finding was worked through as a concrete failing case and then fixed in the
 plan. The table below keeps that result, with the test or run that covers
 each finding, and names no people. Findings E1 and E2 were found later, by
 reading the plan against the requirements, and were fixed in the same way.
+Finding E3 was found after RTL freeze, by reading the top's worst path
+against what chip integration can accept at a hardened block's ports.
 
 Testbench runs are named by their ``+test`` argument, and other runs by their
 make target or sign-off check. Results are recorded in ``runs/``, and a cover
@@ -159,3 +161,22 @@ marked as not run yet has no result so far.
        an instance has no load.
      - ir check of the top (run r10: each copy loaded with the
        partition's 54.5 mW, VSS drop 2.94% against 2%)
+   * - E3
+     - ``pkt_data[3:0]``, the opcode of a waiting header, reached ``pkt_ready``
+       through four gates, the top's worst path at +11.2 ps within the 151 ps
+       that the 380 ps port budgets leave (run r18). A combinational path
+       from an input to an output of a hardened block couples its timing to
+       the voxelizer's, and closes a loop if the voxelizer's valid ever
+       depends on ready.
+     - high
+     - The parser takes every header beat into its beat register and decodes
+       it there one cycle later. ``pkt_ready`` is low only while a header in
+       that register waits for frame control, so it comes from registers
+       alone, and a header that is not held lets the body follow with no
+       idle cycle.
+     - ``+test=headers`` (each header kind held and released, a beat in the
+       first cycle after the release, back-to-back headers, reset during a
+       held header), the check in every bench run that ``pkt_ready`` does not
+       change within a cycle, and a fan-in trace of ``pkt_ready`` in the
+       synthesized top that finds no input port (not yet rerun at the top's
+       sign-off)

@@ -143,9 +143,11 @@ Top-level ports
 Both streams follow the usual valid and ready rules. A beat moves in a cycle
 in which valid and ready are both high at the rising edge of ``clk``. Once
 ``res_valid`` is high, ``res_data`` holds its value and ``res_valid`` stays
-high until the beat is taken. ``pkt_ready`` can go high or low in any cycle,
-whatever ``pkt_valid`` is. The sender can raise or drop ``pkt_valid`` in any
-cycle, and the checker takes a beat only in a cycle in which both are high.
+high until the beat is taken. ``pkt_ready`` is driven from registers only,
+so no input port (``pkt_valid``, ``pkt_data`` or any other) reaches it within
+a cycle. It can go high or low in any cycle, whatever ``pkt_valid`` is. The
+sender can raise or drop ``pkt_valid`` in any cycle, and the checker takes a
+beat only in a cycle in which both are high.
 
 Packets
 -------
@@ -172,6 +174,58 @@ Every packet starts with a header beat. Its opcode is ``pkt_data[3:0]``.
      - 0
 
 Header bits not named below are ignored.
+
+Header register
+~~~~~~~~~~~~~~~
+
+While the checker waits for a header and is open (released from reset and
+not in the low state of a load beat), ``pkt_ready`` is high and a header beat
+of any opcode moves into a header register. The header takes effect in the
+next cycle, and you can send the packet's body beats from that cycle on, so
+no idle cycle separates a header from its first body beat. A frame packet
+therefore takes 129 cycles of the stream, and a configuration or
+no-operation header takes one.
+
+.. list-table:: Header that takes effect at once
+   :header-rows: 1
+
+   * - rising edge
+     - ``pkt_ready``
+     - beat moved
+   * - ``t``
+     - 1
+     - frame header, into the header register
+   * - ``t+1``
+     - 1
+     - brick 0, as the header takes effect
+   * - ``t+2`` to ``t+128``
+     - 1
+     - bricks 1 to 127
+
+A header that frame control cannot take yet stays in the header register.
+This is a frame header while both frame buffers are in use, or a load or
+configuration header while a check runs or a frame waits (see the ordering
+rules below). ``pkt_ready`` is then low from the cycle after the header beat
+moved. It rises again in the cycle in which the header takes effect, at the
+second rising edge after the one at which the result beat (bit 48 set) that
+ends the last frame blocking it is taken, and the next beat can move at that
+edge.
+
+.. list-table:: Frame header held while two frames are outstanding
+   :header-rows: 1
+
+   * - rising edge
+     - ``pkt_ready``
+     - beat moved
+   * - ``t``
+     - 1
+     - frame header, into the header register
+   * - ``t+1`` to ``e+1``
+     - 0
+     - none (the checked frame's last result beat is taken at edge ``e``)
+   * - ``e+2``
+     - 1
+     - brick 0, as the header takes effect
 
 Frame packet
 ~~~~~~~~~~~~
@@ -274,11 +328,13 @@ Where two requests meet on one resource, the outcome is as follows.
      - the write goes first and the read waits a cycle; they never touch the
        same frame buffer
    * - frame packet while one frame is checked and another waits
-     - the header is held (``pkt_ready`` low) until the checked frame's last
-       result beat has been taken
+     - the header moves into the header register and is held there
+       (``pkt_ready`` low) until the checked frame's last result beat has
+       been taken
    * - load or configuration while a check runs or a frame waits
-     - the header is held until no check runs and no frame waits, so a check
-       always uses the counts and records that stood when its frame arrived
+     - the header moves into the header register and is held there until no
+       check runs and no frame waits, so a check always uses the counts and
+       records that stood when its frame arrived
    * - load and lane read on one partition row
      - cannot happen at the top; at the partition's ports the load goes first
        and the read is repeated
@@ -296,10 +352,12 @@ reaches every register through a short register pipeline, two stages of it
 inside each partition. Hold ``rst_n`` low for at least 16 cycles of ``clk``.
 
 Reset empties both frame buffers' states, the request queues, the brick
-FIFOs and the report buffers, discards any packet in progress, clears the
-record counts to zero and returns every credit. It does not clear the SRAMs,
-so records loaded before a reset stay in the store, except that a load
-packet cut short by the reset has written only the pairs before it.
+FIFOs and the report buffers, discards any packet in progress and any header
+held in the header register, clears the record counts to zero and returns
+every credit. After reset the checker waits for a new header. Reset does not
+clear the SRAMs, so records loaded before a reset stay in the store, except
+that a load packet cut short by the reset has written only the pairs before
+it.
 
 ``pkt_ready`` and ``res_valid`` are low from the first rising edge of
 ``clk`` at which ``rst_n`` is sampled low, and stay low until the reset

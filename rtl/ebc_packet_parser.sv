@@ -43,16 +43,21 @@ module ebc_packet_parser
   logic [BANKS-1:0]              bank_write_q;
   logic [BANK_ADDR_BITS-1:0]     bank_write_addr_q;
   logic                          complete_q;
+  logic                          header_full_q;
   logic                          load_low_q;
   logic                          load_high_q;
   logic [PARTITIONS-1:0]         ld_valid_q;
   logic [LD_ADDR_BITS-1:0]       ld_addr_q;
   logic [LD_DATA_BITS-1:0]       ld_data_q;
 
-  logic [3:0] opcode;
+  logic [3:0] pkt_opcode;
+  logic [3:0] header_opcode;
   logic       header;
   logic       open;
+  logic       blocked;
   logic       hold;
+  logic       take;
+  logic       accept;
   logic       accept_header;
   logic       accept_body;
   logic       frame_beat;
@@ -63,36 +68,55 @@ module ebc_packet_parser
   logic       beat_clk;
   logic       ld_clk;
 
-  // Decode the opcode of a waiting header
-  assign opcode = pkt_data[3:0];
+  // Decode the opcodes on the port and in the header register
+  assign pkt_opcode = pkt_data[3:0];
+  assign header_opcode = beat_q[3:0];
   assign header = (mode_q == MODE_HEADER);
-  assign hold = ((opcode == OP_FRAME) && frame_hold) || (((opcode == OP_LOAD) || (opcode == OP_CONFIG)) && setup_hold);
 
-  // Hold a header that frame control cannot take yet. A held header must
-  // never be accepted, so pkt_data[3:0] reaches pkt_ready through a few gates.
+  // Hold a header that frame control cannot take yet
+  // A header beat is always taken into beat_q and decoded there one cycle
+  // later, so pkt_ready comes from registers only and never from pkt_data.
   assign open = released && pin_rst_n && !load_low_q;
-  assign pkt_ready = open && !(header && hold);
+  assign blocked = ((header_opcode == OP_FRAME) && frame_hold) ||
+                   (((header_opcode == OP_LOAD) || (header_opcode == OP_CONFIG)) && setup_hold);
+  assign hold = header_full_q && blocked;
+  assign take = header_full_q && open && !blocked;
+  assign pkt_ready = open && !hold;
 
-  assign accept_header = pkt_valid && pkt_ready && header;
-  assign accept_body = pkt_valid && open && !header;
+  assign accept = pkt_valid && pkt_ready;
+  assign accept_header = accept && header;
+  assign accept_body = accept && !header;
   assign frame_beat = accept_body && (mode_q == MODE_FRAME);
   assign load_beat = accept_body && (mode_q == MODE_LOAD);
   assign last_brick = (brick_q == BRICK_INDEX_BITS'(BRICKS - 1));
   assign last_beat = (load_left_q == '0);
 
   // Header events for frame control
-  assign frame_header = accept_header && (opcode == OP_FRAME);
-  assign frame_tag = pkt_data[15:8];
-  assign config_write = accept_header && (opcode == OP_CONFIG);
-  assign config_counts = pkt_data[32 +: PARTITIONS*ROWS*COUNT_BITS];
+  assign frame_header = take && (header_opcode == OP_FRAME);
+  assign frame_tag = beat_q[15:8];
+  assign config_write = take && (header_opcode == OP_CONFIG);
+  assign config_counts = beat_q[32 +: PARTITIONS*ROWS*COUNT_BITS];
+
+  // Mark the header register full until its header takes effect
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_full_q <= 1'b0;
+    end else if (accept_header) begin
+      header_full_q <= 1'b1;
+    end else if (take) begin
+      header_full_q <= 1'b0;
+    end
+  end
 
   // Track the packet
+  // The mode steps to the body at the header beat, so the first body beat
+  // can follow in the cycle in which the header takes effect.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode_q <= MODE_HEADER;
-    end else if (accept_header && (opcode == OP_FRAME)) begin
+    end else if (accept_header && (pkt_opcode == OP_FRAME)) begin
       mode_q <= MODE_FRAME;
-    end else if (accept_header && (opcode == OP_LOAD)) begin
+    end else if (accept_header && (pkt_opcode == OP_LOAD)) begin
       mode_q <= MODE_LOAD;
     end else if (frame_beat && last_brick) begin
       mode_q <= MODE_HEADER;
@@ -110,15 +134,18 @@ module ebc_packet_parser
     end
   end
 
+  // Take the write buffer with the header beat
+  // write_buffer cannot change while a header waits, and buffer_q must be
+  // ready for a first brick in the cycle in which the header takes effect.
   always_ff @(posedge clk) begin
-    if (frame_header) begin
+    if (accept_header) begin
       buffer_q <= write_buffer;
     end
   end
 
   // Capture the load header
   always_ff @(posedge clk) begin
-    if (accept_header && (opcode == OP_LOAD)) begin
+    if (accept_header && (pkt_opcode == OP_LOAD)) begin
       load_partition_q <= pkt_data[5:4];
       load_left_q <= pkt_data[32 +: BEAT_COUNT_BITS];
     end else if (load_beat) begin
@@ -128,17 +155,17 @@ module ebc_packet_parser
 
   // Step the pair address per write, restarting at a load header
   always_ff @(posedge clk) begin
-    if (accept_header && (opcode == OP_LOAD)) begin
+    if (accept_header && (pkt_opcode == OP_LOAD)) begin
       pair_q <= pkt_data[16 +: PAIR_BITS];
     end else if (ld_write) begin
       pair_q <= pair_q + 1'b1;
     end
   end
 
-  // Hold each body beat
+  // Hold each beat, a header until it takes effect
   ebc_clock_gate u_beat_gate (
     .clk(clk),
-    .enable(accept_body),
+    .enable(accept),
     .test_enable(scan_en),
     .gated_clk(beat_clk)
   );

@@ -3,7 +3,7 @@
 SIM_BUILD := build/sim
 SIM_RTL := rtl/ebc_pkg.sv $(filter-out rtl/ebc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
-SIM_RUNS := smoke:1 workload:1 reset:1 reset:2 stalls:1 banks:1 records:1 order:1 random:1 random:2 datapath:1
+SIM_RUNS := smoke:1 workload:1 reset:1 reset:2 stalls:1 banks:1 records:1 order:1 random:1 random:2 datapath:1 headers:1
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2
 
 .PHONY: sim round-trip

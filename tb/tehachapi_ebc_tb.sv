@@ -24,6 +24,9 @@ module tehachapi_ebc_tb;
   localparam int HAZARD_LATE_PERCENT = 25;
   localparam byte HAZARD_HIT = 1;
   localparam byte HAZARD_INVERTED = 2;
+  localparam int HEADER_ROW_RECORDS = 32;
+  localparam int HOLD_CYCLES = 200;
+  localparam int RELEASE_LIMIT = 8;
 
   typedef struct {
     int unsigned bricks_min;
@@ -62,6 +65,7 @@ module tehachapi_ebc_tb;
     int unsigned last_tag;
     int unsigned configs_accepted;
     longint unsigned beats_accepted;
+    logic [3:0] previous_opcode;
     string problems[$];
     longint unsigned frame_written [int unsigned];
     longint unsigned frame_beat_at[$];
@@ -86,6 +90,7 @@ module tehachapi_ebc_tb;
       last_tag = random_below(256);
       configs_accepted = 0;
       beats_accepted = 0;
+      previous_opcode = '0;
       reset_ids();
       plan_zero();
     endfunction
@@ -963,13 +968,18 @@ module tehachapi_ebc_tb;
     endfunction
 
     // Book-keeping for one accepted beat
-    function void accept(beat_t data, longint unsigned cycle);
+    // A frame, load or configuration header can be taken while both frame
+    // buffers are busy, but the beat after it must wait until one is free.
+    // The count of busy frames includes one whose last result beat was taken
+    // at the same edge, since pkt_ready comes from a register.
+    function void accept(beat_t data, longint unsigned cycle, int unsigned busy_frames);
       int unsigned outstanding = model.expected.size();
       beats_accepted += 1;
-      if (!model.in_packet && data[3:0] inside {OP_FRAME, OP_LOAD, OP_CONFIG} && outstanding > 1) begin
-        problems.push_back($sformatf("opcode %0d header accepted while %0d frames were outstanding",
-                                     data[3:0], outstanding));
+      if (previous_opcode != 0 && busy_frames > 1) begin
+        problems.push_back($sformatf("beat after an opcode %0d header accepted while %0d frames were outstanding",
+                                     previous_opcode, busy_frames));
       end
+      previous_opcode = (!model.in_packet && data[3:0] inside {OP_FRAME, OP_LOAD, OP_CONFIG}) ? data[3:0] : 4'd0;
       if (!model.in_packet && data[3:0] == OP_CONFIG) begin
         configs_accepted += 1;
       end
@@ -1076,10 +1086,21 @@ module tehachapi_ebc_tb;
   bit await_first_accept = 1'b0;
   longint unsigned release_cycle = 0;
 
+  // Header hold tracking
+  bit trace_on = 1'b0;
+  bit ready_at [longint unsigned];
+  longint unsigned sent_at[$];
+  beat_t sent_beats[$];
+  longint unsigned close_cycle = 0;
+  longint unsigned let_go_cycle = 0;
+  longint unsigned held_taken = 0;
+  longint unsigned held_next = 0;
+  bit offer_on_ready = 1'b0;
+
   // Clock
+  int unsigned high_ps;
+  int unsigned low_ps;
   initial begin
-    int unsigned high_ps;
-    int unsigned low_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ps = $rtoi(period_ns * 500.0 + 0.5);
     low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
@@ -1242,6 +1263,7 @@ module tehachapi_ebc_tb;
       check_hazard_frame(head);
     end
     end_cycle[head.serial] = cycle + 1;
+    close_cycle = cycle + 1;
     required_bricks[head.serial] = head.required_bricks;
     frames_done += 1;
     void'(stim.model.expected.pop_front());
@@ -1397,6 +1419,9 @@ module tehachapi_ebc_tb;
         await_first_accept = 1'b1;
         release_cycle = cycle;
       end
+      if (trace_on) begin
+        ready_at[cycle + 1] = pkt_ready;
+      end
       if (pkt_valid === 1'b1 && pkt_ready === 1'b1) begin
         pkt_taken += 1;
         pkt_taken_data = pkt_data;
@@ -1417,6 +1442,61 @@ module tehachapi_ebc_tb;
       if (res_valid === 1'b1 && res_ready === 1'b1) begin
         take_result(res_data);
       end
+    end
+  end
+
+  // Input to pkt_ready path check
+  // In the low phase of every cycle the inputs are moved to other values and
+  // back, and pkt_ready must not follow them, because chip integration takes
+  // no combinational path from an input port to an output port of the block.
+  // The opcode is stepped through every packet kind from cycle to cycle, so
+  // that a hold decided from a waiting header shows within four cycles.
+  task automatic check_ready_still(logic expected, string moved);
+    if (pkt_ready !== expected) begin
+      fail($sformatf("pkt_ready went from %b to %b within the cycle after %s", expected, pkt_ready, moved));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    logic ready_before;
+    logic valid_before;
+    logic [PKT_BITS-1:0] data_before;
+    logic res_ready_before;
+    logic rst_n_before;
+    logic scan_en_before;
+    logic [19:0] scan_in_before;
+    if (!power_up || reset_low_cycles >= POWER_UP_SETTLE) begin
+      #(low_ps / 4000.0);
+      ready_before = pkt_ready;
+      valid_before = pkt_valid;
+      data_before = pkt_data;
+      res_ready_before = res_ready;
+      rst_n_before = rst_n;
+      scan_en_before = scan_en;
+      scan_in_before = scan_in;
+
+      // Move the packet inputs
+      pkt_valid = !valid_before;
+      pkt_data = ~data_before;
+      pkt_data[3:0] = 4'(cycle % 4);
+      #(low_ps / 4000.0);
+      check_ready_still(ready_before, "pkt_valid and pkt_data changed");
+      pkt_valid = valid_before;
+      pkt_data = data_before;
+
+      // Move every other input
+      res_ready = !res_ready_before;
+      rst_n = !rst_n_before;
+      scan_en = !scan_en_before;
+      scan_in = ~scan_in_before;
+      #(low_ps / 4000.0);
+      check_ready_still(ready_before, "rst_n, res_ready, scan_en and scan_in changed");
+      res_ready = res_ready_before;
+      rst_n = rst_n_before;
+      scan_en = scan_en_before;
+      scan_in = scan_in_before;
+      #(low_ps / 8000.0);
+      check_ready_still(ready_before, "the inputs were restored");
     end
   end
 
@@ -1450,6 +1530,8 @@ module tehachapi_ebc_tb;
     int unsigned header_at = 0;
     int unsigned next_header = 0;
     stim.packet_out.delete();
+    sent_at.delete();
+    sent_beats.delete();
     foreach (packet[i]) begin
       longint unsigned taken_before;
       longint unsigned offered;
@@ -1463,6 +1545,18 @@ module tehachapi_ebc_tb;
         wait_cycles(random_range(1, gap_max));
       end
       offer_now = 1'b0;
+
+      // Hold the beat back until pkt_ready is seen high
+      offered = cycle;
+      while (offer_on_ready && pkt_ready !== 1'b1 && !abort) begin
+        pkt_valid = 1'b0;
+        pkt_data = random_beat();
+        @(negedge clk);
+        if (cycle - offered > IDLE_LIMIT) begin
+          fail($sformatf("pkt_ready stayed low for %0d cycles before beat %h", IDLE_LIMIT, packet[i][63:0]));
+          finish_run();
+        end
+      end
       if (!abort) begin
         pkt_valid = 1'b1;
         pkt_data = packet[i];
@@ -1500,7 +1594,9 @@ module tehachapi_ebc_tb;
       if (idle_noise) begin
         pkt_data = random_beat();
       end
-      stim.accept(packet[i], cycle);
+      sent_at.push_back(cycle);
+      sent_beats.push_back(packet[i]);
+      stim.accept(packet[i], cycle, stim.model.expected.size() + (close_cycle == cycle));
       check_problems();
     end
   endtask
@@ -1527,6 +1623,7 @@ module tehachapi_ebc_tb;
     abort = 1'b1;
     rst_n = 1'b0;
     stim.model.reset();
+    stim.previous_opcode = '0;
     scoreboard_reset();
     $display("[%0d] reset asserted for %0d cycles", cycle, RESET_CYCLES);
     repeat (RESET_CYCLES) begin
@@ -2229,6 +2326,300 @@ module tehachapi_ebc_tb;
     wait_results();
   endtask
 
+  // Held header checks
+  // A header must be taken in the cycle it is offered, and pkt_ready must then
+  // stay low until the release, which falls after cycle earliest and at most
+  // RELEASE_LIMIT cycles after cycle freed, the last result beat of the frame
+  // whose end lets frame control take the header. The next beat must be taken
+  // in the first cycle of the release.
+  function automatic void check_release(string name, longint unsigned offered, longint unsigned earliest,
+                                        longint unsigned freed);
+    longint unsigned rise = held_taken + 1;
+    while (ready_at.exists(rise) && !ready_at[rise]) begin
+      rise += 1;
+    end
+    $display("[%0d] headers: %s offered in cycle %0d, taken in cycle %0d, pkt_ready low for %0d cycles", cycle, name,
+             offered, held_taken, rise - held_taken - 1);
+    $display("[%0d] headers: %s released in cycle %0d, next beat taken in cycle %0d, last result beat in cycle %0d",
+             cycle, name, rise, held_next, freed);
+    if (held_taken != offered) begin
+      fail($sformatf("%s offered in cycle %0d was taken in cycle %0d, not at once", name, offered, held_taken));
+    end
+    if (rise <= earliest) begin
+      fail($sformatf("%s released in cycle %0d, while frame control could not take it until after cycle %0d", name,
+                     rise, earliest));
+    end
+    if (rise > freed + RELEASE_LIMIT) begin
+      fail($sformatf("%s released in cycle %0d, more than %0d cycles after the last result beat in cycle %0d", name,
+                     rise, RELEASE_LIMIT, freed));
+    end
+    if (held_next != rise) begin
+      fail($sformatf("beat after the %s taken in cycle %0d, not in the first cycle %0d of the release", name,
+                     held_next, rise));
+    end
+  endfunction
+
+  // Check that beats first to last of the last transmit came in consecutive cycles
+  // A load body beat may be followed by one idle cycle, because load beats can
+  // be taken at half the clock rate.
+  function automatic void check_back_to_back(string name, int unsigned first, int unsigned last);
+    int unsigned next_header = 0;
+    logic [3:0] opcode = '0;
+    bit load_body = 1'b0;
+    int unsigned idle = 0;
+    for (int i = 0; i <= last && i < sent_at.size(); i++) begin
+      bit header = (i == next_header);
+      if (header) begin
+        opcode = sent_beats[i][3:0];
+        next_header = i + stim.packet_length(sent_beats[i]);
+      end
+      if (i > first) begin
+        longint unsigned gap = sent_at[i] - sent_at[i - 1];
+        if (gap > (load_body ? 2 : 1)) begin
+          fail($sformatf("%s: beat %0d (%s, opcode %0d) taken %0d cycles after the one before, in cycle %0d", name, i,
+                         header ? "header" : "body", opcode, gap, sent_at[i]));
+        end
+        idle += gap - 1;
+      end
+      load_body = !header && opcode == OP_LOAD;
+    end
+    $display("[%0d] headers: %s, beats %0d to %0d taken in cycles %0d to %0d with %0d idle cycles", cycle,
+             name, first, last, sent_at[first], sent_at[last], idle);
+  endfunction
+
+  // Stall the results and fill the given number of frame buffers
+  task automatic fill_frame_buffers(int unsigned frames);
+    ready_low = 1'b1;
+    repeat (frames) begin
+      send_frame(40, 0, 1);
+    end
+    if (stim.model.expected.size() != frames) begin
+      fail($sformatf("%0d frames outstanding after %0d were sent behind stalled results", stim.model.expected.size(),
+                     frames));
+      finish_run();
+    end
+  endtask
+
+  // Send the queued packets, and let the results go after HOLD_CYCLES
+  task automatic send_held();
+    fork
+      transmit();
+      begin
+        wait_cycles(HOLD_CYCLES);
+        let_go_cycle = cycle;
+        ready_low = 1'b0;
+      end
+    join
+    held_taken = sent_at[0];
+    held_next = sent_at[1];
+  endtask
+
+  // Frame header behind a checked and a waiting frame
+  task automatic header_frame_held();
+    int unsigned checked;
+    longint unsigned offered;
+    $display("[%0d] headers: frame header behind a checked and a waiting frame, pkt_valid kept high", cycle);
+    fill_frame_buffers(2);
+    checked = stim.model.expected[0].serial;
+    stim.make_frame(40, 0, 1);
+    stim.queue_obstacle();
+    offered = cycle + 1;
+    send_held();
+    wait_results();
+    check_release("frame header", offered, end_cycle[checked], end_cycle[checked]);
+  endtask
+
+  // Load header behind a checked frame, body offered once pkt_ready is high
+  // The load rewrites a row that the checked frame counts, so that a write
+  // before the check ends changes its results.
+  task automatic header_load_held();
+    int unsigned part = random_below(PARTITIONS);
+    int unsigned row = random_below(ROWS);
+    int unsigned checked;
+    longint unsigned offered;
+    $display("[%0d] headers: load of partition %0d row %0d behind a checked frame, body offered once pkt_ready is high",
+             cycle, part, row);
+    fill_frame_buffers(1);
+    checked = stim.model.expected[0].serial;
+    stim.clear_row(part, row);
+    void'(stim.fill_row(part, row, HEADER_ROW_RECORDS, stim.shape(1, 4, 1, 3, 4, 0, 20, -1)));
+    stim.queue_row(part, row);
+    offered = cycle + 1;
+    offer_on_ready = 1'b1;
+    send_held();
+    offer_on_ready = 1'b0;
+    send_image_config();
+    send_frame(40, 0, 1);
+    wait_results();
+    check_release("load header", offered, let_go_cycle, end_cycle[checked]);
+  endtask
+
+  // Configuration header behind a checked and a waiting frame, next header at once
+  // The waiting frame must still be checked with the old counts and the next
+  // frame with the new ones.
+  task automatic header_config_held();
+    int unsigned checked;
+    int unsigned waiting;
+    longint unsigned offered;
+    $display("[%0d] headers: configuration behind a checked and a waiting frame, frame header right behind it", cycle);
+    fill_frame_buffers(2);
+    checked = stim.model.expected[0].serial;
+    waiting = stim.model.expected[1].serial;
+    stim.plan_random();
+    stim.queue_config();
+    stim.make_frame(40, 0, 1);
+    stim.queue_obstacle();
+    offered = cycle + 1;
+    send_held();
+    wait_results();
+    check_release("configuration header", offered, end_cycle[checked], end_cycle[waiting]);
+    send_image_config();
+  endtask
+
+  // Frames back to back, then a no-operation and a configuration at once
+  // The configuration comes while the first frame is checked and the second
+  // waits or is checked, so it is taken and then held.
+  task automatic header_frames_back_to_back();
+    int unsigned first = stim.model.frames_seen;
+    $display("[%0d] headers: two frames, a no-operation and a configuration back to back, then a frame", cycle);
+    wait_cycles(RELEASE_LIMIT);
+    stim.make_frame(40, 0, 1);
+    stim.queue_obstacle();
+    stim.make_frame(40, 0, 1);
+    stim.queue_obstacle();
+    stim.queue_noop();
+    stim.plan_image();
+    stim.plan_empty_row();
+    stim.queue_config();
+    stim.make_frame(40, 0, 1);
+    stim.queue_obstacle();
+    transmit();
+    held_taken = sent_at[2 * (BRICKS + 1) + 1];
+    held_next = sent_at[2 * (BRICKS + 1) + 2];
+    wait_results();
+    check_back_to_back("frames, no-operation and configuration", 0, 2 * (BRICKS + 1) + 1);
+    check_release("configuration header after a frame", sent_at[2 * (BRICKS + 1)] + 1, end_cycle[first],
+                  end_cycle[first + 1]);
+    send_image_config();
+  endtask
+
+  // Short packets back to back with nothing outstanding
+  // A row is rewritten in one-beat loads mixed with no-operations and
+  // configurations, and a frame checks the row and the last counts.
+  task automatic header_short_packets();
+    int unsigned part = random_below(PARTITIONS);
+    int unsigned row = random_below(ROWS);
+    int unsigned pairs;
+    $display("[%0d] headers: partition %0d row %0d rewritten in one-beat loads between short packets", cycle, part,
+             row);
+    wait_cycles(RELEASE_LIMIT);
+    stim.clear_row(part, row);
+    void'(stim.fill_row(part, row, HEADER_ROW_RECORDS / 2, stim.shape(1, 4, 1, 3, 4, 0, 20, -1)));
+    pairs = (stim.image.used[part][row] + 1) / 2;
+    stim.queue_noop();
+    stim.queue_config();
+    for (int pair = 0; pair < pairs; pair += 2) begin
+      stim.image.load_packet(part, row * (PAIRS / ROWS) + pair, 1, stim.header_noise, stim.packet_out);
+      case (random_below(3))
+        0: stim.queue_noop();
+        1: begin
+          stim.plan_random();
+          stim.queue_config();
+        end
+        default: begin
+        end
+      endcase
+    end
+    stim.plan_image();
+    stim.queue_config();
+    stim.queue_noop();
+    stim.make_frame(40, 0, 1);
+    stim.queue_obstacle();
+    transmit();
+    check_back_to_back("short packets", 0, sent_at.size() - 1);
+    wait_results();
+  endtask
+
+  // Reset while a header is held
+  // After the reset the counts are zero, so the first frame must give one
+  // empty beat. A held configuration that survived would count records, a
+  // held frame would take the next beats as bricks, and a held load would
+  // write them into the row that the last frame checks.
+  task automatic header_reset(logic [3:0] opcode);
+    string names [4] = '{"no-operation", "frame", "load", "configuration"};
+    int unsigned part = random_below(PARTITIONS);
+    int unsigned row = random_below(ROWS);
+    longint unsigned base;
+    longint unsigned start;
+    $display("[%0d] headers: reset while a %s header is held", cycle, names[opcode]);
+    fill_frame_buffers(2);
+    case (opcode)
+      OP_FRAME: begin
+        stim.make_frame(40, 0, 1);
+        stim.queue_obstacle();
+      end
+      OP_LOAD: stim.queue_row(part, row);
+      default: begin
+        stim.plan_random();
+        stim.queue_config();
+      end
+    endcase
+    traffic_done = 1'b0;
+    base = pkt_taken;
+    start = cycle;
+    fork
+      begin
+        transmit();
+        traffic_done = 1'b1;
+      end
+      begin
+        longint unsigned taken;
+        while (pkt_taken == base && cycle - start < HOLD_CYCLES) begin
+          @(negedge clk);
+        end
+        taken = cycle;
+        if (pkt_taken == base) begin
+          fail($sformatf("%s header not taken within %0d cycles", names[opcode], HOLD_CYCLES));
+        end
+        wait_cycles(random_range(2, 40));
+        for (longint unsigned c = taken + 1; c <= cycle; c++) begin
+          if (ready_at[c] !== 1'b0) begin
+            fail($sformatf("pkt_ready high in cycle %0d while the %s header taken in cycle %0d was held", c,
+                           names[opcode], taken));
+            break;
+          end
+        end
+        apply_reset();
+        ready_low = 1'b0;
+        send_frame(40, 0, 1);
+      end
+    join
+    stim.cut_load.delete();
+    send_image_config();
+    send_frame(40, 0, 1);
+    wait_results();
+  endtask
+
+  // Test headers
+  task automatic run_headers();
+    $display("headers: headers held while frame control cannot take them, back-to-back headers, resets during a hold");
+    stim.image.reserved_noise = 1'b1;
+    stim.build_rows(HEADER_ROW_RECORDS, stim.shape(1, 4, 1, 3, 4, 0, 20, -1));
+    stim.queue_all_rows();
+    transmit();
+    send_image_config();
+    trace_on = 1'b1;
+    header_frame_held();
+    header_load_held();
+    header_config_held();
+    header_frames_back_to_back();
+    header_short_packets();
+    header_reset(OP_FRAME);
+    header_reset(OP_LOAD);
+    header_reset(OP_CONFIG);
+    trace_on = 1'b0;
+  endtask
+
   // Main sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2247,6 +2638,7 @@ module tehachapi_ebc_tb;
         "records": cycle_limit = 80000;
         "order": cycle_limit = 60000;
         "datapath": cycle_limit = 80000;
+        "headers": cycle_limit = 40000;
         default: cycle_limit = 100000;
       endcase
     end
@@ -2265,6 +2657,7 @@ module tehachapi_ebc_tb;
       "order": run_order();
       "random": run_random();
       "datapath": run_datapath();
+      "headers": run_headers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_results();
