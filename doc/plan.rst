@@ -589,9 +589,9 @@ as follows.
      - 23,514.6
      - 15 by 21
    * - ``tehachapi_ebc``
-     - 336.96 by 371.52
-     - 125,187.4
-     - 39 by 43
+     - 354.24 by 371.52
+     - 131,607.2
+     - 41 by 43
 
 The clock tree, timing repair and routing add cells after placement (the
 partition reached 62.6% after its tree and repair in run r07), so
@@ -599,13 +599,34 @@ utilization is judged on the placed design. A later RTL change needs a
 reason from a report, a review finding or a failing test, and its commit
 names that reason.
 
+One change has been made since the freeze. Finding E3 of the
+*Tehachapi-EBC design review* found that ``pkt_data[3:0]`` reached
+``pkt_ready`` through four gates, a path from an input to an output that
+chip integration cannot accept. The packet parser now takes each header
+beat into its beat register and decodes it there, so ``pkt_ready`` comes
+from registers only (*Tehachapi-EBC interface*, "Header register"). The
+partition is not affected. The top's outline widened by two units of
+spine (see "Top outline") after the freeze, with the partition's outline
+unchanged.
+
 Top outline
 ~~~~~~~~~~~
 
-The spine is 77.76 um (9 times 8.64 um) wide and runs north to south through
-the middle of the top. Two partitions sit on each side, with an 8.64 um
-channel between the north and south pairs, so the top is 336.96 um by
-371.52 um (39 and 43 times 8.64 um).
+The spine is 95.04 um (11 times 8.64 um) wide and runs north to south
+through the middle of the top. Two partitions sit on each side, with an
+8.64 um channel between the north and south pairs, so the top is 354.24 um
+by 371.52 um (41 and 43 times 8.64 um).
+
+The spine was first 77.76 um (9 units) wide, which left 17.9 um of rows
+between each bank's pin edge keep-out and the partitions. There the bank's
+521 pins meet the crossbar's wires, the return registers and the write-data
+branches, and the first global route of run r18 used 93% of the M3, 93% of
+the M5 and 91% of the M7 tracks beside bank 2's pins, where the detailed
+router left its markers. A global route of the same netlist with the spine
+at 10 units read 90%, 92% and 86% there, and at 11 units 82%, 85% and 75%,
+and setup at SS -4.3 ps against -13.1 ps (runs r20a and r20b). The spine
+is therefore 11 units wide, and the rows beside each pin edge are 26.6 um
+wide.
 
 .. list-table::
    :header-rows: 1
@@ -617,11 +638,11 @@ channel between the north and south pairs, so the top is 336.96 um by
    * - ``u_part_ne``
      - NE
      - R0
-     - 207.36, 190.08
+     - 224.64, 190.08
    * - ``u_part_se``
      - SE
      - MX
-     - 207.36, 0
+     - 224.64, 0
    * - ``u_part_nw``
      - NW
      - MY
@@ -634,7 +655,7 @@ channel between the north and south pairs, so the top is 336.96 um by
 The four obstacle banks (33.25 um by 46.8 um each) are stacked on the spine's
 center line at mid-height, two with pins facing west and two facing east. The
 stack is 187.2 um high and spans about 92.2 um to 279.4 um, which leaves
-22.25 um on each side for the request queues, arbiters, bank output registers
+30.9 um on each side for the request queues, arbiters, bank output registers
 and crossbar. The grant loop stays beside the stack.
 
 Mirroring puts lane 0 of every instance next to the horizontal center line,
@@ -707,24 +728,26 @@ of the edge and leave a gap of about 2.4 um between groups.
      - 279
      - 136.08 um, beside the north row
 
-The top has 367 pins. The ``pkt_*`` stream (258 pins), ``clk``, ``rst_n`` and
-the scan pins (43) sit on the south edge within the spine's width, and the
-``res_*`` stream (66 pins) on the north edge. The 301 south pins fit in the
-1,620 M5 tracks across the spine with more than five tracks each.
+The top has 367 pins, all on M5 within the spine's width. The south edge
+holds the ``pkt_*`` stream (258 pins), ``clk``, ``rst_n``, ``scan_en`` and
+the scan pins of chains 4 to 7 and 12 to 19 (285 pins). The north edge holds
+the ``res_*`` stream (66 pins) and the scan pins of chains 0 to 3 and 8 to 11
+(82 pins), so that each partition's chains leave at the end nearest it. The
+285 south pins fit in the M5 tracks across the spine with more than five
+tracks each.
 
 Routing budgets
 ~~~~~~~~~~~~~~~
 
 The top takes a third of the M6 tracks over each partition for its own
-buses. In every 8.64 um period of the partition's height the upper 2.88 um
-(45 of 135 tracks) is left open to the top, held by routing blockages in the
-partition and left open in its abstract. Over the whole height that is 945 of
-2,835 tracks. The partition's VDD and VSS straps sit in the other two thirds
-of each period. In the MX and R180 instances the open band is the lowest
-third of each period, and the top's router reads it from the placed
-abstract. The east and west instances of a pair share their band positions,
-so a horizontal M6 wire crossing the spine stays in open tracks on both
-sides.
+buses. Of the partition's 21 units of 8.64 um in height, units 1, 4, 7, 10,
+13, 16 and 19 (counted from 0 at the south edge) are left open to the top,
+held by routing blockages in the partition and left open in its abstract.
+Over the whole height that is 945 of 2,835 tracks. The partition's VDD and
+VSS straps sit in the other 14 units. The open units are symmetric about
+the partition's middle, so the MX and R180 instances show the top the same
+bands, and a horizontal M6 wire crossing the spine stays in open tracks on
+both sides.
 
 .. list-table::
    :header-rows: 1
@@ -873,6 +896,53 @@ The first synthesis (run r01) gives 27,365 cells for the partition at
 ``LANES`` = 2 and 15,530 at ``LANES`` = 1, so ``LANES`` is 2. The spine has
 13,641 cells at ``LANES`` = 2.
 
+The table gives the sizes as synthesized and on the final layouts, where
+``flow/report/cell_classes.tcl`` sorts every cell by the step that made it.
+The flow adds taps, the clock tree, hold buffers and repair buffers (port,
+wire-length, slew and setup buffers, and the top's write-data branches),
+and its repairs remove or merge some of the synthesized cells. Fill cells
+are not counted. The locked ``cells`` figures of sign-off's size check (48,000
+for the partition and 32,000 for the top) are planned ceilings, set at twice
+these estimates because synthesis settings alone move the count by half,
+and the check allows synthesized cells up to 1.5 times them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - final, from synthesis
+     - tree
+     - hold
+     - repair
+     - taps
+     - final, total
+   * - ``ebc_partition`` (run r12)
+     - 24,000
+     - 27,368
+     - 25,383
+     - 1,737
+     - 9,576
+     - 1,986
+     - 4,285
+     - 42,967
+   * - spine of ``tehachapi_ebc`` (run r18)
+     - 16,000
+     - 15,703
+     - 14,369
+     - 532
+     - 2,826
+     - 5,116
+     - 5,159
+     - 28,003
+
+The four partitions and the spine hold 199,871 cells on the final layouts
+of runs r12 and r18, against the estimate of about 112,000 placed cells.
+Most of the difference is hold buffers (41,130), taps (22,299) and repair
+buffers (13,060), which the estimate did not count, and the synthesized
+partition's 14% over its estimate.
+
 Verification
 ------------
 
@@ -909,11 +979,18 @@ runs are named by their ``+test`` argument.
    * - ``datapath``
      - a walk of single obstacle bits through every FIFO entry, quad position
        and bank, and loads in shuffled order with pairs written twice
+   * - ``headers``
+     - each header kind held in the header register and released, a beat in
+       the first cycle after the release, back-to-back headers and a reset
+       during a held header
+   * - every run
+     - ``pkt_ready`` unchanged within a cycle while ``pkt_valid`` and
+       ``pkt_data`` change between clock edges
    * - ``make round-trip``
      - the round trip of every lane against every bank, at most 8 cycles
    * - ``make model``
      - the request protocol and the frame hand-off in Murphi
-   * - top IR drop (not built yet)
+   * - top IR drop (sign-off's ir check)
      - each partition instance loaded with its own full power, and a failure
        when an instance has no load
 
