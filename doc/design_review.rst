@@ -63,11 +63,11 @@ marked as not run yet has no result so far.
      - For each near lane the two banks of the far side are pre-selected on
        their own side and one 256-bit bus crosses, 1,024 wires or 41% of the
        tracks.
-     - global route of the top with its congestion map over the bank stack
-       (runs r08 and r10: no overflow after 30 rounds, with M5 88 to 89%,
-       M6 65 to 67% and M7 64 to 67% of the tracks over the stack in use;
-       run r18, where the banks' write data has a branch for each side's
-       banks and no longer crosses: M6 55.9 to 57.3%, no congested gcell)
+     - global route of the top with its use of each layer over the bank
+       stack (run r18, where the banks' write data has a branch for each
+       side's banks and no longer crosses: M6 55.9% of the tracks over the
+       stack, no congested gcell; run r20b, with the spine at 11 units: M6
+       52.2%, no congested gcell)
    * - R5
      - The credit loop is 4 cycles, so 4 credits allowed exactly one request
        a cycle, and every stage added on the request or credit wires cut the
@@ -124,9 +124,9 @@ marked as not run yet has no result so far.
      - Outline and offsets on 8.64 um, an 8.64 um channel, and tracks of
        both levels offset by half a pitch.
      - floorplan checks of both levels (pins on the top's tracks in all four
-       orientations), routing and DRC of the top (run r10: 81 of the 87 markers
-       lie at bank 2's pins, and two at ``u_part_sw``'s edge, where an M6
-       wire of ``obs_data[1967]`` enters the partition's obstruction)
+       orientations, in CI), routing and DRC of the top (run r18: no marker at
+       a partition's pins; the 1,095 router markers lie at bank 2's pins,
+       where the rows were too narrow, see finding R4's run r20b)
    * - R11
      - Counting insertion delay against the 612 ps partition output budget
        leaves 299 ps for 200 to 250 ps of tree plus clock-to-output, and the
@@ -136,9 +136,10 @@ marked as not run yet has no result so far.
      - Budgets count from the mean clock arrival at the port registers, so
        insertion delay cancels at each level, and the spine's clock spreads
        from mid-height on each side of the bank stack.
-     - sign-off timing at both levels, flat timing of both levels (runs
-       r09 to r11: flat timing fails, since the south partitions' ``clk``
-       pins arrive about 90 ps before the north ones on the routed top)
+     - sign-off timing at both levels and flat timing of both levels (run
+       r18: sign-off's slack check finds no miss at the top; flat timing
+       with all four partition instances passes, setup +5.0 ps at SS and
+       hold +3.9 ps at FF)
    * - E1
      - An edge record with no bricks got no report, so its lane never
        finished and the frame never ended. Reporting it directly from the
@@ -159,8 +160,9 @@ marked as not run yet has no result so far.
      - The top's drop analysis loads each partition instance's supply pins
        with the partition's full power from its own power run, and fails if
        an instance has no load.
-     - ir check of the top (run r10: each copy loaded with the
-       partition's 54.5 mW, VSS drop 2.94% against 2%)
+     - ir check of the top (run r18: each copy loaded with the
+       partition's 54.38 mW from its own power run, VSS drop 1.63% against
+       2%)
    * - E3
      - ``pkt_data[3:0]``, the opcode of a waiting header, reached ``pkt_ready``
        through four gates, the top's worst path at +11.2 ps within the 151 ps

@@ -697,6 +697,69 @@ estimate.
 The top used 4,490.8 nJ over the 17,149.7 ns of the workload. The static
 drop in the section Supply and layers was taken with these loads.
 
+Round trip
+----------
+
+A lane's request reaches its bank and the brick returns to the lane in a
+fixed number of cycles when no other lane contends for the bank. The
+round-trip testbench (``make round-trip`` on the RTL, ``make
+round-trip-final`` on the final netlists) sends one request from every
+lane of every partition to every bank and counts the cycles from the
+request to the returned brick. The specification allows at most 8.
+
+.. list-table:: Round trip in cycles, without contention
+   :header-rows: 1
+
+   * - partition, lane
+     - bank 0
+     - bank 1
+     - bank 2
+     - bank 3
+   * - ``u_part_ne``, lane 0
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``u_part_ne``, lane 1
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``u_part_se``, lane 0
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``u_part_se``, lane 1
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``u_part_nw``, lane 0
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``u_part_nw``, lane 1
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``u_part_sw``, lane 0
+     - 4
+     - 4
+     - 4
+     - 4
+   * - ``u_part_sw``, lane 1
+     - 4
+     - 4
+     - 4
+     - 4
+
+The same 4 cycles hold for all 32 pairs on the final netlists of run r18
+(Verilator, zero delay) and on the RTL with the header register (commit
+78f5dfc).
+
 Known limits
 ------------
 
