@@ -23,14 +23,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_case_analysis 1 [get_ports scan_en]
 
 # Port drivers and loads
-# A timing model is written without the clock port's driver, because write_timing_model would count it into every arc.
-# Inputs are closed at any slew up to 250 ps, the limit that the timing views give every input pin: the late paths at 250 ps and the early ones at 0 ps.
+# A timing model is written without port drivers, because write_timing_model would count the clock port's driver into every arc.
 if {![info exists ::timing_model_view] || !$::timing_model_view} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set data_inputs [all_inputs -no_clocks]
-set_input_transition -max 250 $data_inputs
-set_input_transition -min 0 $data_inputs
 set_load 4 [all_outputs]
 
 # Budgets from the mean clock arrival at the port registers

@@ -30,10 +30,11 @@ read_spef $views/${design}_$corner.spef
 
 # Write the timing view at several input slews
 # write_timing_model gives each input check a single value, taken at the
-# input slew that is set. The model is written at four slews up to the
-# inputs' limit, and the checks of the four are joined into tables indexed
-# by the pin's own slew, so that the top reads each check at the slew that
-# it gives the pin.
+# input slew that is set. The model is written at four slews up to 250 ps,
+# and the checks of the four are joined into tables indexed by the pin's
+# own slew, so that the top reads each check, and so the paths inside the
+# partition behind it, at the slew that it gives the pin. The top's nets
+# reached 290 ps at partition pins before any limit was set (run r18).
 set view_slews {5 50 125 250}
 set input_slew_limit 250
 set clock_slew_limit 60
@@ -79,7 +80,8 @@ foreach range [regexp -all -inline -indices {(?:rise|fall)_constraint\(scalar\) 
 append joined [string range $text $position end]
 
 # Give every input pin its slew limit: the clock pin the clock-path limit,
-# the others the slew at which the partition was closed
+# the others the largest slew of the tables, beyond which the view would
+# extrapolate
 set out [open $views/${design}_$corner.lib w]
 set pin ""
 foreach line [split $joined \n] {
