@@ -99,7 +99,15 @@ if {[dict size $banks] != 4} {
 set bank_master [[dict get $banks 0] getMaster]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
-set stack_height [expr {4 * $bank_height}]
+
+# Leave a gap between stacked banks
+# Abutted, each bank's lowest output pin (sram_data[0]) lay at the edge of
+# the bank below, and the detailed router kept an M4 spacing marker
+# between that pin's wire and the lower bank at three of the four joints
+# through 16 rounds (run r20b). The gap is a whole number of 0.048 um
+# steps, so that every bank's pins stay on the top's tracks.
+set bank_gap 0.48
+set stack_height [expr {4 * $bank_height + 3 * $bank_gap}]
 
 # The bank's M4 pins sit 0.012 um above a 0.048 um step, so its origin
 # goes 0.012 um above a step to put them on the top's half-pitch tracks.
@@ -115,7 +123,7 @@ set keepouts {}
 set slot 0
 foreach {index orientation} {0 R0 2 MY 1 R0 3 MY} {
   set name [[dict get $banks $index] getName]
-  set y [expr {$stack_south + $slot * $bank_height}]
+  set y [expr {$stack_south + $slot * ($bank_height + $bank_gap)}]
   place_macro -macro_name $name -location "$bank_x $y" -orientation $orientation
   [dict get $banks $index] setPlacementStatus FIRM
   puts [format "Placed bank %d %s at (%.3f, %.3f)" $index $orientation $bank_x $y]

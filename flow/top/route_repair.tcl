@@ -22,15 +22,16 @@ estimate_parasitics -global_routing
 report_figures "global route read back" $corners
 
 # Repair slow clock edges on the routes, ahead of the balance
-# Each slow pin's driver takes a larger size, and a net still slow at the
-# largest one is split. The tree must meet the 60 ps clock-path limit at
+# A net slow at its largest driver is split, and each slow pin's driver
+# takes a larger size. The tree must meet the 60 ps clock-path limit at
 # SS; the routes read the tree slower than the final extraction (97.1
 # against 76.9 ps at the worst pin in run r18), so drivers are upsized to
-# the route target and nets split only over the limit itself. The buffers
-# go in first, since a resizer command after a master swap in one
-# incremental route stopped with EST-0104 in the partition's flow. The
-# legalizer runs first, since insert_buffer crashed before it had been set
-# up in a session (see below).
+# the route target and nets split only over the limit itself. The split
+# comes first and is repeated after the timing repair below, since a
+# master swap ahead of any resizer command in an incremental route left
+# the estimator inconsistent (EST-0104 at the next estimate or buffer).
+# The legalizer runs first, since insert_buffer crashed before it had been
+# set up in a session (see below).
 detailed_placement
 global_route -start_incremental -allow_congestion
 split_clock_nets $block [clock_tree_pins $block] 60.0 $clock_sizes
@@ -82,6 +83,7 @@ global_route -start_incremental -allow_congestion
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+split_clock_nets $block [clock_tree_pins $block] 60.0 $clock_sizes
 for {set round 1} {$round <= 3} {incr round} {
   if {![llength [upsize_clock_drivers [clock_tree_pins $block] $clock_slew_route_target $clock_sizes]]} break
 }
