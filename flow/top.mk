@@ -59,7 +59,7 @@ report-top: $(TOP_BUILD)/reports/place_timing.txt
 cts-top: $(TOP_BUILD)/4_cts.odb
 global-route-top: $(TOP_BUILD)/5_1_grt_rerouted.odb
 route-top: $(TOP_BUILD)/5_2_route.odb
-eco-top: $(TOP_BUILD)/5_3_eco.odb
+eco-top: $(TOP_BUILD)/5_4_eco.odb
 final-top: $(TOP_BUILD)/6_final.gds
 
 # Each stage reruns when the content of its inputs changes, through a stamp
@@ -167,8 +167,23 @@ $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb FORCE
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call top_stage,eco)
 
+# Second repair pass on the first pass's routes, extracted
+$(TOP_BUILD)/eco_extract.stamp: $(TOP_BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$< $(TOP_FLOW)/eco_extract.tcl $(TOP_ROUTE_STAGE))
+
+$(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/eco_extract.stamp
+	$(call top_stage,eco_extract)
+
+$(TOP_BUILD)/eco_again.stamp: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef FORCE
+	$(call stamp,$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_FLOW)/eco_again.tcl $(TOP_FLOW)/eco.tcl \
+	  $(TOP_FLOW)/drive_nets.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/routing.tcl flow/common/clock_slew.tcl \
+	  flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_ROUTE_STAGE))
+
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/eco_again.stamp
+	$(call top_stage,eco_again)
+
 # Fill, final database, DEF and GDS
-$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_3_eco.odb FORCE
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_4_eco.odb FORCE
 	$(call stamp,$< $(TOP_FLOW)/finish.tcl $(TOP_ROUTE_STAGE))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/finish.stamp

@@ -8,14 +8,26 @@ source flow/common/clock_slew.tcl
 source flow/common/eco.tcl
 set corners {SS FF}
 set ::clock_tree_built 1
-load_corners $build/5_2_route.odb $corners
+
+# Take the detailed route, or in the second pass the first pass's result
+# The second pass times the first pass's routes on their own extraction
+# and repairs what it still finds there: in run r18 the repair reckoned
+# every net within the slew limit after its passes, and its routed result
+# had a pin at 333.7 ps against 320 ps.
+set pass [expr {[info exists ::env(TOP_ECO_PASS)] ? $::env(TOP_ECO_PASS) : 1}]
+if {$pass == 1} {
+  lassign {5_2_route route_drc.rpt 5_3_eco eco_drc.rpt} eco_in in_markers eco_out out_markers
+} else {
+  lassign {5_3_eco eco_drc.rpt 5_4_eco eco_2_drc.rpt} eco_in in_markers eco_out out_markers
+}
+load_corners $build/$eco_in.odb $corners
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 free_scan_enable
 file mkdir $build/reports
 
 # Find the signal nets at the router's markers
-set marked [marker_nets $block $build/reports/route_drc.rpt]
+set marked [marker_nets $block $build/reports/$in_markers]
 puts "Routing: [llength $marked] signal nets at the router's markers"
 
 # Time the routed layout on its extracted parasitics
@@ -28,10 +40,40 @@ puts "Routing: [llength $marked] signal nets at the router's markers"
 # net that stays as it was.
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build/5_2_route.spef
+  read_spef -corner $corner $build/$eco_in.spef
 }
-report_clock_figures "routed" $block
-report_figures "routed" $corners
+report_clock_figures "routed, pass $pass" $block
+report_figures "routed, pass $pass" $corners
+
+# Leave a clean first-pass result as it is
+# The second pass repairs only where the first pass left a marker, a
+# slack miss at SS or FF, a pin over a slew, capacitance or fanout limit,
+# or a clock pin over the clock-path limit.
+if {$pass == 2} {
+  with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set misses [llength $marked]
+  foreach corner $corners {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+      incr misses
+    }
+  }
+  if {[regexp {VIOLATED} $electrical]} {
+    incr misses
+  }
+  foreach name [clock_tree_pins $block] {
+    if {[get_property [get_pins $name] slew_max] > 60.0} {
+      incr misses
+      break
+    }
+  }
+  if {!$misses} {
+    puts "Timing: the first pass's routed result has no marker, no slack miss and no pin over a limit, no second repair"
+    file copy -force $build/$eco_in.odb $build/$eco_out.odb
+    close [open $build/reports/$out_markers w]
+    return
+  }
+  puts "Timing: the first pass's routed result has [llength $marked] nets at markers and misses to repair"
+}
 
 # Note every cell as it stands, to find the ones that the repair touches
 set before [cell_states $block]
@@ -185,6 +227,14 @@ proc slow_nets {} {
 }
 set slew_buffers [drive_nets [slow_nets] BUFx6f_ASAP7_75t_L slew_drive]
 puts "Timing: $slew_buffers nets over the slew limit after the repair given a driving buffer"
+
+# Split clock nets still over the limit at their largest driver, then
+# upsize the clock drivers over the target
+# In run r20b a BUFx24 driving a bank's two output gates across the stack
+# left one gate's clock pin at 74.0 ps after detailed routing. The split
+# adds a buffer's delay to part of a branch, which the second pass
+# balances again on its extraction.
+split_clock_nets $block [clock_tree_pins $block] 60.0 $clock_sizes
 for {set round 1} {$round <= 3} {incr round} {
   if {![llength [upsize_clock_drivers [clock_tree_pins $block] $clock_slew_routed_target $clock_sizes]]} break
 }
@@ -222,14 +272,15 @@ puts "Timing: [llength $touched] nets rerouted after the repair"
 # left as they are.
 set_top_routing_layers
 global_route -allow_congestion -congestion_iterations 30 \
-  -congestion_report_file $build/reports/congestion_eco.rpt
-puts "Routing: [count_markers $build/reports/congestion_eco.rpt] congested gcells on the guides of the repair"
+  -congestion_report_file $build/reports/congestion_eco_$pass.rpt
+puts "Routing: [count_markers $build/reports/congestion_eco_$pass.rpt] congested gcells on the guides of the repair"
 
 # Route the touched nets on the router's 12 threads in a session of its
 # own; the finish stage times the result
 # The router runs for up to 16 rounds and stops on its own once no marker
 # is left: in the trial of run r17 its rounds ended at 28,041, 1,887,
 # 1,169, 587 and 522 markers, still falling.
-write_db $build/5_3_eco_unrouted.odb
-route_repaired_nets $block $build/5_3_eco_unrouted.odb $build/5_3_eco.odb $build/reports/eco_drc.rpt 16 M2-M7 M4-M7
-puts "Routing: [count_markers $build/reports/eco_drc.rpt] markers left after the repair"
+write_db $build/${eco_out}_unrouted.odb
+route_repaired_nets $block $build/${eco_out}_unrouted.odb $build/$eco_out.odb $build/reports/$out_markers 16 \
+  M2-M7 M4-M7
+puts "Routing: [count_markers $build/reports/$out_markers] markers left after the repair pass $pass"

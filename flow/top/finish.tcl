@@ -3,7 +3,7 @@
 source [file dirname [info script]]/corners.tcl
 set corners {SS FF}
 set ::clock_tree_built 1
-load_corners $build/5_3_eco.odb $corners
+load_corners $build/5_4_eco.odb $corners
 set block [ord::get_db_block]
 free_scan_enable
 file mkdir $build/reports
