@@ -219,3 +219,38 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - 1,095 markers, 205 DRC, 27 shorts
      - 22,844
      - 3,355
+   * - r19a
+     - ebc_partition
+     - 6403c9a
+     - detailed route; inputs set to 0 to 250 ps of slew, stopped in the
+       repair (sign-off's sdc check fails)
+     - -25.5
+     - -450.2
+     - +9.3 (SS), +0.3 (FF)
+     - 0
+     - 8 markers
+     - 39,083
+     - 6,838
+   * - r20a
+     - tehachapi_ebc
+     - 9e08e6c
+     - trial: first global route with the spine at 10 units
+     - -9.4
+     - -22.5
+     - +3.7 (SS), -29.3 (FF)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - r20b
+     - tehachapi_ebc
+     - 9e08e6c
+     - trial: the spine at 11 units, first global route to the repair's
+       routing (stopped on an unrouted net)
+     - +17.9 (detailed route)
+     - 0.0
+     - +6.6 (SS), -23.2 (FF)
+     - 0
+     - 4 markers
+     - n/a
+     - n/a
