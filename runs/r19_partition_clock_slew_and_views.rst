@@ -64,5 +64,55 @@ then times each partition input at the slew that it gives the pin.
 Attempt r19
 -----------
 
-Not finished at the time of this record; its figures follow below when
-the run ends.
+With the inputs driven by ``BUFx4_ASAP7_75t_R`` again, the partition was
+built from its floorplan to GDS (the flow's stages ran from a copy of the
+repository holding the files of commit ef55b3e), and ``make
+views-partition RUN=r19`` wrote its views in the main build folder, where
+synthesis ran again by content and gave the same netlist.
+
+The worst clock pin at SS by stage: 51.2 ps after the tree (placement
+estimate), 69.6 ps on the first global route and 65.0 ps after one driver
+was upsized there, and 64.3 ps on the detailed route's extraction, at the
+same leaf inputs as in run r12. The repair stage upsized that net's
+driver again, and the final layout reads 52.7 ps at SS, 46.7 ps at TT and
+44.3 ps at FF, with no clock pin over 60 ps at any corner (the views'
+reports). The detailed router ended clean after 17 rounds:
+
+::
+
+   17435 1677 1143 77 36 36 16 11 11 9 8 8 8 8 8 8 0
+
+The repair added 220 hold buffers and rerouted 442 nets; its first
+routing session stopped on a scan input without an access point
+(``g_lane[1].u_lane.u_brick_fifo.entry[2157]_reg/SI``, DRT-1231), and the
+second, with that net unrouted, ended with no marker (765, 525, 520, 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run r12
+     - run r19
+   * - setup at SS, final
+     - +29.9 ps
+     - +31.0 ps
+   * - hold at SS / FF, final
+     - +10.1 / +3.9 ps
+     - +12.5 / +4.1 ps
+   * - worst clock pin at SS / TT / FF
+     - 68.6 / 63.6 / 62.3 ps
+     - 52.7 / 46.7 / 44.3 ps
+   * - clock pins over 60 ps at SS
+     - 6 of 14,279
+     - 0 of 14,279
+   * - cells (without taps), area
+     - 38,682, 6,805 um2
+     - 38,695, 6,807 um2
+   * - input checks in the views
+     - single values, no slew limit
+     - tables over 5 to 250 ps, 250 ps limit
+
+The own clock-slew check (``make clock-slew-final`` with the partition
+alone) passes on this layout in both modes at every corner, at the figures
+above. Sign-off of this layout was started beside the top's next run; its result
+is given in ``runs/signoff.csv`` and the README when it has ended.

@@ -254,3 +254,14 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - 4 markers
      - n/a
      - n/a
+   * - r19
+     - ebc_partition
+     - ef55b3e
+     - floorplan to GDS and views, clock-path limit and slew-indexed views
+     - +31.0
+     - 0.0
+     - +12.5 (SS), +4.1 (FF)
+     - 0
+     - 0 markers
+     - 38,695
+     - 6,807
