@@ -114,5 +114,12 @@ second, with that net unrouted, ended with no marker (765, 525, 520, 0).
 
 The own clock-slew check (``make clock-slew-final`` with the partition
 alone) passes on this layout in both modes at every corner, at the figures
-above. Sign-off of this layout was started beside the top's next run; its result
-is given in ``runs/signoff.csv`` and the README when it has ended.
+above. Sign-off of this layout (``make signoff-partition SIGNOFF_JOBS=4``, beside
+the top's next run) had passed every check that had ended after 51
+minutes: lock, placement, size, structure, grid, design, lvs, macros,
+equiv, crossings, parasitics, electrical (13 items), slack (36 items),
+corners, power, routing, exceptions, constrained, clocks (10 items), sdc,
+bench, coverage, ir, rtl and gatesim. Its drc and mutants checks had not
+ended when the run was stopped, so it gave no verdict and wrote no row to
+``runs/signoff.csv``; the partition is not signed off on this layout until
+a full run ends SIGNOFF PASS.
