@@ -1451,6 +1451,10 @@ module tehachapi_ebc_tb;
   // no combinational path from an input port to an output port of the block.
   // The opcode is stepped through every packet kind from cycle to cycle, so
   // that a hold decided from a waiting header shows within four cycles.
+  // The workload run leaves its inputs still: it gives the activity for
+  // power, and the moves would count as toggles of every input twice a
+  // cycle (scan_en among them, which reaches every scan flop).
+  bit move_inputs = 1'b1;
   task automatic check_ready_still(logic expected, string moved);
     if (pkt_ready !== expected) begin
       fail($sformatf("pkt_ready went from %b to %b within the cycle after %s", expected, pkt_ready, moved));
@@ -1465,7 +1469,7 @@ module tehachapi_ebc_tb;
     logic rst_n_before;
     logic scan_en_before;
     logic [19:0] scan_in_before;
-    if (!power_up || reset_low_cycles >= POWER_UP_SETTLE) begin
+    if (move_inputs && (!power_up || reset_low_cycles >= POWER_UP_SETTLE)) begin
       #(low_ps / 4000.0);
       ready_before = pkt_ready;
       valid_before = pkt_valid;
@@ -1685,6 +1689,7 @@ module tehachapi_ebc_tb;
     stim.image.reserved_noise = 1'b0;
     stim.header_noise = 1'b0;
     idle_noise = 1'b0;
+    move_inputs = 1'b0;
     $display("workload: full store, a third of the edges blocked, frames back to back");
 
     // Fill every row and load each partition in one packet of 1024 beats
