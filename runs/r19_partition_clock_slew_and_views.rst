@@ -123,3 +123,24 @@ bench, coverage, ir, rtl and gatesim. Its drc and mutants checks had not
 ended when the run was stopped, so it gave no verdict and wrote no row to
 ``runs/signoff.csv``; the partition is not signed off on this layout until
 a full run ends SIGNOFF PASS.
+
+Sign-off was then run again in full on the same layout (``make
+signoff-partition SIGNOFF_JOBS=4``, sign-off 1.6d, commit 15490f2, beside
+the top's detailed routing). It ended in 51 minutes with
+
+::
+
+   SIGNOFF PASS ebc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.031006 hold_slack_ns=0.004124 cell_area_um2=6806.8 power_mw=80.683
+            wire_length_um=2.9266e+05 bench_bricks_per_kcycle=2700
+
+drc and mutants among the passes (drc 3 of 3 items, mutants 2 of 2). The
+power figure rose from 54.4 mW (run r12) to 80.7 mW: the sequential
+power went from 2.6 to 20.0 mW and the combinational from 1.3 to 10.1 mW,
+with the same 2.6 mW of tree and 47.9 mW of SRAMs. The activity file
+shows why: ``scan_en`` toggled 2.12e9 times a second (run r12: never),
+since the bench's check that ``pkt_ready`` does not follow the inputs
+within a cycle moved every input, ``scan_en`` too, twice a cycle in the
+workload run as well. The bench leaves the workload run's inputs still
+from commit 8d4315d on; this sign-off's power and drop
+figures count those moves.

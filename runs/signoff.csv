@@ -1,20 +1,20 @@
 name,figure,value
-ebc_partition,bench_bricks_per_kcycle,2653
-ebc_partition,bench_cycles,18225
-ebc_partition,bench_workload_end_ns,17130
+ebc_partition,bench_bricks_per_kcycle,2700
+ebc_partition,bench_cycles,18172
+ebc_partition,bench_workload_end_ns,17081
 ebc_partition,bench_workload_start_ns,9423
-ebc_partition,cell_area_um2,6805.43
+ebc_partition,cell_area_um2,6806.79
 ebc_partition,core_area_um2,23444.6
 ebc_partition,die_area_um2,23514.6
 ebc_partition,excepted_endpoints,0
 ebc_partition,exceptions,2
-ebc_partition,hold_slack_ns,0.003948
+ebc_partition,hold_slack_ns,0.004124
 ebc_partition,period_ns,0.941
-ebc_partition,power_mw,54.3833
-ebc_partition,setup_slack_ns,0.029899
+ebc_partition,power_mw,80.6833
+ebc_partition,setup_slack_ns,0.031006
 ebc_partition,synth_cells,27360
 ebc_partition,timed_endpoints,45256
-ebc_partition,wire_length_um,292609
+ebc_partition,wire_length_um,292663
 tehachapi_ebc,bench_bricks_per_kcycle,2653
 tehachapi_ebc,bench_cycles,18225
 tehachapi_ebc,bench_workload_end_ns,17130
