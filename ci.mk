@@ -30,6 +30,20 @@ pictures: $(PICTURE_PART_ODB) $(PICTURE_TOP_ODB)
 	PICTURE_BOXES=build/pictures/top.boxes PICTURE_PNG=doc/images/tehachapi_ebc_$(PICTURE_STAGE).png \
 	  PICTURE_WIDTH=540 PICTURE_HEIGHT=600 klayout -zz -r flow/report/layout_picture.py
 
+# The top's bank stack with 20 um around it and the detailed router's
+# markers, for the records of the stack's pin edges
+PICTURE_STACK_ODB ?= build/tehachapi_ebc/5_2_route.odb
+PICTURE_STACK_MARKERS ?= build/tehachapi_ebc/reports/route_drc.rpt
+PICTURE_STACK_PNG ?= doc/images/tehachapi_ebc_stack.png
+.PHONY: stack-picture
+stack-picture: $(PICTURE_STACK_ODB)
+	@mkdir -p build/pictures doc/images
+	PICTURE_ODB=$(PICTURE_STACK_ODB) PICTURE_BOXES=build/pictures/stack.boxes \
+	  PICTURE_GROUPS='$(PICTURE_TOP_GROUPS)' PICTURE_WINDOW=u_spine.g_bank PICTURE_MARGIN=20 \
+	  PICTURE_MARKERS=$(PICTURE_STACK_MARKERS) $(OPENROAD) flow/report/layout_boxes.tcl
+	PICTURE_BOXES=build/pictures/stack.boxes PICTURE_PNG=$(PICTURE_STACK_PNG) \
+	  PICTURE_WIDTH=300 PICTURE_HEIGHT=800 klayout -zz -r flow/report/layout_picture.py
+
 # Continuous integration: every step runs, each prints a pass or fail line,
 # and the last line counts them
 CI_BUILD := build/ci

@@ -114,6 +114,22 @@ unrouted, the router ended at 3 markers but left a net unrouted, and the
 stage stopped (``eco_route: the design has unrouted nets``). The trial
 ends there; its databases are not used further.
 
+Pictures
+--------
+
+The bank stack with 20 um around it after the first detailed route, each
+router marker drawn as a red square of 1 um (``make -f ci.mk
+stack-picture`` on each run's ``5_2_route.odb`` and ``route_drc.rpt``):
+run r18 at 9 units (301 markers, left) and trial r20b at 11 units (4
+markers, right). Grey cells are unnamed gates, cyan the return registers,
+pink the lane queues, olive the bank logic.
+
+.. image:: ../doc/images/tehachapi_ebc_stack_r18.png
+   :width: 45%
+
+.. image:: ../doc/images/tehachapi_ebc_stack_r20b.png
+   :width: 45%
+
 Next
 ----
 

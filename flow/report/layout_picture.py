@@ -3,7 +3,7 @@ import os
 import pya
 
 colours = {
-    "die": 0x000000, "macro": 0x7f7f7f, "pin": 0xd62728, "other": 0xc7c7c7,
+    "die": 0x000000, "macro": 0x7f7f7f, "pin": 0xd62728, "other": 0xc7c7c7, "marker": 0xff0000,
     "lane0": 0x1f77b4, "lane1": 0x2ca02c, "store": 0xff7f0e,
     "parser": 0x9467bd, "merge": 0x8c564b, "queues": 0xe377c2, "returns": 0x17becf, "banks": 0xbcbd22,
 }
