@@ -178,7 +178,7 @@ marked as not run yet has no result so far.
        idle cycle.
      - ``+test=headers`` (each header kind held and released, a beat in the
        first cycle after the release, back-to-back headers, reset during a
-       held header), the check in every bench run that ``pkt_ready`` does not
-       change within a cycle, and a fan-in trace of ``pkt_ready`` in the
-       synthesized top that finds no input port (not yet rerun at the top's
-       sign-off)
+       held header), the check in every bench run but the workload that
+       ``pkt_ready`` does not change within a cycle, and a fan-in trace of
+       ``pkt_ready`` in the synthesized top that finds no input port (not
+       yet rerun at the top's sign-off)

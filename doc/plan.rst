@@ -983,9 +983,10 @@ runs are named by their ``+test`` argument.
      - each header kind held in the header register and released, a beat in
        the first cycle after the release, back-to-back headers and a reset
        during a held header
-   * - every run
+   * - every run but ``workload``
      - ``pkt_ready`` unchanged within a cycle while ``pkt_valid`` and
-       ``pkt_data`` change between clock edges
+       ``pkt_data`` change between clock edges (the workload, which gives
+       the activity for power, keeps its inputs still)
    * - ``make round-trip``
      - the round trip of every lane against every bank, at most 8 cycles
    * - ``make model``
