@@ -174,11 +174,16 @@ proc balance_on_routes {label block insertion register_target report} {
 # Split the clock nets that stay slow at the largest driver
 # A net whose driver has no larger size and still leaves a pin over the
 # limit gets a buffer of that size halfway between the driver and the
-# middle of its farther half of loads, which then drives that half, so
-# that neither wire runs the whole way. In run r18 a BUFx12f drove three
-# delay buffers and the next feed buffer over 126 um, and their inputs
-# read 73 to 77 ps on the final layout. The new buffers' delay is left to
-# the balance that follows.
+# middle of its far loads, which it then drives, so that neither wire runs
+# the whole way. In run r18 a BUFx12f drove three delay buffers and the
+# next feed buffer over 126 um, and their inputs read 73 to 77 ps on the
+# final layout. The far loads are those beyond the widest step in their
+# distances from the driver where that step is 20 um or more, else the
+# farther half: in run r21 a leaf of the west counts gate reached four
+# registers 41 to 49 um from its driver and one 115 um away, and a split
+# that took the farther half put its buffer 6 um from the driver, which
+# left that register at 88.9 ps. The new buffers' delay is left to the
+# balance that follows.
 proc split_clock_nets {block pins limit sizes} {
   global dbu
   set largest [lindex $sizes end]
@@ -199,10 +204,19 @@ proc split_clock_nets {block pins limit sizes} {
       lappend loads [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
     }
     set loads [lsort -real -index 1 $loads]
+    set first [expr {[llength $loads] / 2}]
+    set widest [expr {20.0 * $dbu}]
+    for {set index 1} {$index < [llength $loads]} {incr index} {
+      set step [expr {[lindex $loads $index 1] - [lindex $loads [expr {$index - 1}] 1]}]
+      if {$step >= $widest} {
+        set widest $step
+        set first $index
+      }
+    }
     set far {}
     set x 0
     set y 0
-    foreach entry [lrange $loads [expr {[llength $loads] / 2}] end] {
+    foreach entry [lrange $loads $first end] {
       lappend far [lindex $entry 0]
       set x [expr {$x + [lindex $entry 2]}]
       set y [expr {$y + [lindex $entry 3]}]
