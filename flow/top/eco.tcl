@@ -280,7 +280,31 @@ puts "Routing: [count_markers $build/reports/congestion_eco_$pass.rpt] congested
 # The router runs for up to 16 rounds and stops on its own once no marker
 # is left: in the trial of run r17 its rounds ended at 28,041, 1,887,
 # 1,169, 587 and 522 markers, still falling.
+#
+# Each session that stops on a pin without an access point (DRT-1231)
+# names another pin: in run r21 the first pass stopped on ld_data[57]_reg/SE
+# and then on u_spine.bank_write_data[234]_reg/SI, both of nets that the
+# repair had not touched, and no inserted cell stood beside the first. So
+# after the four sessions of one call, the nets found so far stay unrouted
+# and a new call gets four more, up to three calls.
 write_db $build/${eco_out}_unrouted.odb
-route_repaired_nets $block $build/${eco_out}_unrouted.odb $build/$eco_out.odb $build/reports/$out_markers 16 \
-  M2-M7 M4-M7
+for {set call 1} {1} {incr call} {
+  if {![catch {route_repaired_nets $block $build/${eco_out}_unrouted.odb $build/$eco_out.odb \
+      $build/reports/$out_markers 16 M2-M7 M4-M7} message]} break
+  if {$call == 3 || ![string match "*pins without access points*" $message]} {
+    error $message
+  }
+  set names [open $build/reports/$out_markers.nets]
+  set count 0
+  while {[gets $names name] >= 0} {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  close $names
+  puts "Routing: $count nets at pins without access points stay unrouted for call [expr {$call + 1}]"
+  write_db $build/${eco_out}_unrouted.odb
+}
 puts "Routing: [count_markers $build/reports/$out_markers] markers left after the repair pass $pass"
