@@ -75,8 +75,24 @@ if {$pass == 2} {
   puts "Timing: the first pass's routed result has [llength $marked] nets at markers and misses to repair"
 }
 
-# Note every cell as it stands, to find the ones that the repair touches
+# Note every cell as it stands, to find the ones that the repair touches,
+# and the net on each of its pins
+proc pin_nets {block} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set nets [$inst getName] $pins
+  }
+  return $nets
+}
 set before [cell_states $block]
+set connections [pin_nets $block]
 
 # Balance the tree on the extracted parasitics
 # Extracted, the tree came out 200 ps earlier than the global routes had
@@ -258,6 +274,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Timing: $swapped cells changed only their threshold voltage and keep their wires"
+
+# Count a cell whose pins changed nets as changed, however it stands
+# The repair can swap a gate's inputs, or remove a buffer, without moving or
+# resizing the cells on their nets, whose wires then end at the wrong
+# pins: in run r21 the second pass swapped the inputs of _25448_ (an
+# AO21x1 that also changed its threshold voltage), so that its net
+# _10706_ kept a wire to A1 while it was joined to A2. The router removed
+# that wire and left the net unrouted, with no marker.
+set rewired 0
+set now [pin_nets $block]
+dict for {name pins} $connections {
+  if {[dict exists $before $name] && [dict exists $now $name] && [dict get $now $name] ne $pins} {
+    dict set before $name [list rewired]
+    incr rewired
+  }
+}
+puts "Timing: $rewired cells kept their place but changed a pin's net, and their nets are rerouted"
 legalize_new_cells $block $before
 set touched [unroute_changed_nets $block $before $marked]
 puts "Timing: [llength $touched] nets rerouted after the repair"
