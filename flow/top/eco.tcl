@@ -275,22 +275,34 @@ foreach inst [$block getInsts] {
 }
 puts "Timing: $swapped cells changed only their threshold voltage and keep their wires"
 
-# Count a cell whose pins changed nets as changed, however it stands
+# Reroute every net that gained or lost a pin of a cell that stays
 # The repair can swap a gate's inputs, or remove a buffer, without moving or
-# resizing the cells on their nets, whose wires then end at the wrong
-# pins: in run r21 the second pass swapped the inputs of _25448_ (an
+# resizing the cells on the nets concerned, whose wires then end at the
+# wrong pins: in run r21 the second pass swapped the inputs of _25448_ (an
 # AO21x1 that also changed its threshold voltage), so that its net
 # _10706_ kept a wire to A1 while it was joined to A2. The router removed
-# that wire and left the net unrouted, with no marker.
+# that wire and left the net unrouted, with no marker. Such nets join the
+# nets at the router's markers; the cells keep their place and their other
+# nets their wires.
 set rewired 0
 set now [pin_nets $block]
 dict for {name pins} $connections {
-  if {[dict exists $before $name] && [dict exists $now $name] && [dict get $now $name] ne $pins} {
-    dict set before $name [list rewired]
-    incr rewired
+  if {![dict exists $now $name] || [dict get $now $name] eq $pins} continue
+  set current [dict get $now $name]
+  foreach pin [lsort -unique [concat [dict keys $pins] [dict keys $current]]] {
+    set old_net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+    set new_net [expr {[dict exists $current $pin] ? [dict get $current $pin] : ""}]
+    if {$old_net eq $new_net} continue
+    foreach net_name [list $old_net $new_net] {
+      set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+      if {$net ne "NULL" && $net ni $marked} {
+        lappend marked $net
+        incr rewired
+      }
+    }
   }
 }
-puts "Timing: $rewired cells kept their place but changed a pin's net, and their nets are rerouted"
+puts "Timing: $rewired nets gained or lost a pin of a cell that stays, and are rerouted"
 legalize_new_cells $block $before
 set touched [unroute_changed_nets $block $before $marked]
 puts "Timing: [llength $touched] nets rerouted after the repair"
