@@ -208,8 +208,13 @@ report_figures "extracted balance" $corners
 set_routing_layers -signal M2-M7 -clock M4-M7
 set max_wire_length 160
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+#
+# The hold repair keeps the same setup margin: left at its default of 0,
+# the second pass of run r21 put a hold buffer on the res_ready input,
+# ahead of its fanout, which the routes then took to -14.9 ps of setup at
+# a clock gate's enable.
 repair_timing -setup -setup_margin 25 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -setup_margin 25 -hold_margin 15 -max_buffer_percent 5} message]} {
   puts "Timing: hold repair stopped at its limit of buffers, hold is left as the finish stage reports it ($message)"
 }
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
