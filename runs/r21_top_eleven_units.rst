@@ -111,6 +111,61 @@ reroutes every net that gained or lost a pin of a cell that stays (755
 nets on this pass, where counting each such cell as changed took 2,203).
 Trial r20b's second session had stopped on the same message.
 
+The second pass ran again with that change (755 nets rerouted), and its
+router ended at 0 markers with every net routed. The finish stage, and
+the GDS merge by the GDS rule's commands, then gave:
+
+::
+
+   Clock: final, 2773 spine registers at 615.4 to 707.9 ps, mean 637.8 ps, spread 92.5 ps
+   Clock: final, worst clock-pin slew 58.1 ps at ctl_edges\[33\]_reg/CLK, 0 of 4087 pins over 60 ps
+   Timing: final at SS, setup WNS -14.9 ps, TNS -19.5 ps, hold WNS 24.2 ps, TNS 0.0 ps
+   Timing: final at FF, setup WNS 171.6 ps, TNS 0.0 ps, hold WNS 11.3 ps, TNS 0.0 ps
+
+Three endpoints miss setup at SS: the spare result gate's enable
+(``u_spine.u_merge.u_spare_gate.u_icg/ENA``, -14.9 ps) from ``res_ready``,
+and two of the parser's load counters from ``pkt_valid`` (-2.9 and
+-1.6 ps). The first path starts at the port's budget, counted from the
+port register's clock at 669.5 ps, and meets the gate's clock at 423.4 ps;
+on its way it passes three hold buffers ahead of the port's input buffer
+(``hold17421`` from an earlier stage, ``hold20347`` from the first pass
+and ``hold20719`` from the second), which both loads of that buffer
+pay for. The hold repair ran with no setup margin, so it could take the
+path down to 0 ps on the estimate, and the routes took it further. The
+hold repair on the routed layout now keeps the setup repair's 25 ps.
+
+Sign-off
+--------
+
+Sign-off ran on this layout (``signoff run signoff/tehachapi_ebc.toml -j 6``
+with an output folder of its own and without ``--record``, 49 minutes
+beside run r22):
+
+::
+
+   SIGNOFF FAIL tehachapi_ebc (not signed off): 25 passed; failed: routing, drc, lvs, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+   figures: setup_slack_ns=0.016167 hold_slack_ns=0.011304 cell_area_um2=3518.6 wire_length_um=6.9257e+05 power_mw=367.77
+
+Each of routing, drc, lvs and electrical failed on one item only,
+``nothing fails under the pending row tehachapi_ebc:...: remove the
+row``: the router markers, DRC markers (the deck read 274 of 1,368
+windows), LVS shorts and the slew miss of run r18 are gone, and the four
+rows are removed. The record check compared the figures with run r18's
+row in ``runs/signoff.csv`` (cell area 3,518.6 against 3,355.3 um2, die
+131,607 against 125,187 um2 for the wider spine, wire 692,574 against
+656,145 um, power 367.8 against 261.9 mW) and failed, as it must for a
+new layout that is not recorded. Slack passed in every mode and corner:
+setup +16.2 ps at SS and hold +11.3 ps at FF, where the flow's final
+report read -14.9 ps of setup on the port path above. IR drop 1.61%
+(11.3 mV); worst clock-pin slew at TT 53.5 ps. Power counts each
+partition at the 80.7 mW of run r19's sign-off, whose bench moved the
+inputs in the workload.
+
+The own clock-slew check (``make clock-slew-final
+FINAL_CLOCK_SLEW_LEVELS=top``) passed on this layout: 58.1 ps at SS,
+53.5 ps at TT and 51.4 ps at FF, 0 of 4,087 pins over 60 ps, func and
+shift. The other own checks did not run on it.
+
 Next
 ----
 
