@@ -18,6 +18,16 @@ Every figure names the run that made it. The top is run r18 (commit
 unchanged in run r17. Run r18 is not signed off, so read the section Known
 limits before you use its layout.
 
+These notes have not yet been brought to the current design. Since run
+r18, ``pkt_ready`` comes from registers only, the spine is 11 units wide
+(the top's outline 354.24 by 371.52 um, with the bump list that
+``signoff/tehachapi_ebc.bumps.toml`` holds), both trees meet the 60 ps
+clock-path limit, and the partition is run r19's layout (run r22 built
+the same layout from a clean checkout), whose timing views carry input
+checks indexed by slew and a 250 ps limit at every input pin. The pin
+maps, latencies and budgets below are those of runs r12 and r18 until a
+top of the current design is signed off.
+
 Outline and pins
 ----------------
 
