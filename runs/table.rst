@@ -265,3 +265,37 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - 0 markers
      - 38,695
      - 6,807
+   * - r21
+     - tehachapi_ebc
+     - no single commit (flow of 9325571 to 763692a)
+     - trial: 11 units, new parser, both repair passes, GDS, sign-off
+       (passed every check but its pending rows and record)
+     - -14.9 (flow), +16.2 (sign-off)
+     - -19.5 (flow)
+     - +24.2 (SS), +11.3 (FF)
+     - 0
+     - 0 markers
+     - 25,269
+     - 3,519
+   * - r22
+     - ebc_partition
+     - d572f19 (clean checkout)
+     - RTL to GDS and views, SIGNOFF PASS; the same DEF as run r19
+     - +31.0
+     - 0.0
+     - +12.5 (SS), +4.1 (FF)
+     - 0
+     - 0 markers
+     - 38,695
+     - 6,807
+   * - r22
+     - tehachapi_ebc
+     - 5fa7c24 by content (clean checkout, pulled forward)
+     - RTL to GDS and views, SIGNOFF PASS, every own check passing
+     - +26.5 (sign-off), +30.9 (flow)
+     - 0.0
+     - +20.2 (SS), +7.9 (FF, sign-off)
+     - 0
+     - 0 markers
+     - 25,004
+     - 3,497
