@@ -24,9 +24,10 @@ r18, ``pkt_ready`` comes from registers only, the spine is 11 units wide
 ``signoff/tehachapi_ebc.bumps.toml`` holds), both trees meet the 60 ps
 clock-path limit, and the partition is run r19's layout (run r22 built
 the same layout from a clean checkout), whose timing views carry input
-checks indexed by slew and a 250 ps limit at every input pin. The pin
-maps, latencies and budgets below are those of runs r12 and r18 until a
-top of the current design is signed off.
+checks indexed by slew and a 250 ps limit at every input pin. Run r22
+signed off both levels of the current design; the pin maps, latencies
+and budgets below are still those of runs r12 and r18 and have not been
+measured again on run r22's layouts.
 
 Outline and pins
 ----------------
