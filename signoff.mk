@@ -31,6 +31,9 @@ OWN_CHECKS := flat-timing flat-timing-bad scan-final scan-final-bad xcheck-final
 # of the same GDS: started beside it, the top's run failed that check
 # (run r15). Without the top's layout, the top's sign-off and the own
 # checks fail unrun, since each would start the top's failed stage again.
+# The top's sign-off runs beside its views and the own checks, which only
+# read its layout (as in run r22, where this took 43 minutes against about
+# 65 one after another).
 PARTITION_SIGNOFF_JOBS ?= 4
 define signoff_step
 echo "== signoff: $(1)"; start=$$(date +%s); \
@@ -47,14 +50,22 @@ signoff:
 	  > $(SIGNOFF_BUILD)/signoff-partition.summary 2>&1 & partition=$$!; \
 	$(call signoff_step,final-top); \
 	wait $$partition; cat $(SIGNOFF_BUILD)/signoff-partition.summary; \
-	for step in views-top signoff-top $(OWN_CHECKS); do \
+	if [ -f $(TOP_FINAL)/6_final.gds ]; then \
+	  ( $(call signoff_step,signoff-top) ) > $(SIGNOFF_BUILD)/signoff-top.summary 2>&1 & top=$$!; \
+	else \
+	  echo "signoff: signoff-top FAILED, not run since the top's layout was not built" \
+	    > $(SIGNOFF_BUILD)/signoff-top.summary; \
+	  echo "FAILED signoff-top" >> $(SIGNOFF_BUILD)/results; top=; \
+	fi; \
+	for step in views-top $(OWN_CHECKS); do \
 	  if [ -f $(TOP_FINAL)/6_final.gds ]; then \
 	    $(call signoff_step,$$step); \
 	  else \
 	    echo "signoff: $$step FAILED, not run since the top's layout was not built"; \
 	    echo "FAILED $$step" >> $(SIGNOFF_BUILD)/results; \
 	  fi; \
-	done
+	done; \
+	if [ -n "$$top" ]; then wait $$top; fi; cat $(SIGNOFF_BUILD)/signoff-top.summary
 	@passed=$$(grep -c '^passed' $(SIGNOFF_BUILD)/results); failed=$$(grep -c '^FAILED' $(SIGNOFF_BUILD)/results); \
 	  grep '^FAILED' $(SIGNOFF_BUILD)/results || true; \
 	  echo "signoff: $$passed passed, $$failed failed"; test $$failed -eq 0
