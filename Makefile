@@ -217,3 +217,4 @@ clean-partition:
 
 # Sign-off and the own checks on the final layouts
 -include signoff.mk
+-include flow/report/report.mk

@@ -704,7 +704,7 @@ The supply pins are the partition's M6 straps and lie over its area, not on
 an edge. The spine edge is 181.44 um long, which is 3,780 M4 tracks at
 0.048 um. Spread evenly, 726 pins would get 5.2 tracks each. The pins are
 placed on every fourth track (0.192 um) in three groups, so they use 139.4 um
-of the edge and leave a gap of about 2.4 um between groups.
+of the edge, and the final layout leaves 6.86 um between groups (run r22).
 
 .. list-table::
    :header-rows: 1
@@ -714,19 +714,19 @@ of the edge and leave a gap of about 2.4 um between groups.
      - pins
      - center, from the south edge (R0)
    * - lane 0
-     - the lane 0 bits of ``ctl_done``, ``req_*``, ``obs_*`` and
-       ``report_*``
-     - 279
-     - 45.36 um, beside the south row
+     - the lane 0 bits of ``ctl_done``, ``ctl_edges``, ``req_*``,
+       ``obs_*`` and ``report_*``, and the scan pins of chains 0 and 1
+     - 291
+     - 42.31 um, beside the south row
    * - shared
-     - ``clk``, ``rst_n``, ``scan_*``, ``ld_*``, ``ctl_start``,
-       ``ctl_edges``
-     - 168
-     - 90.72 um
+     - ``clk``, ``rst_n``, ``scan_en``, ``ld_*`` and ``ctl_start``
+     - 144
+     - 90.74 um
    * - lane 1
-     - the lane 1 bits of the same ports as lane 0
-     - 279
-     - 136.08 um, beside the north row
+     - the lane 1 bits of the same ports as lane 0, and the scan pins of
+       chains 2 and 3
+     - 291
+     - 139.18 um, beside the north row
 
 The top has 367 pins, all on M5 within the spine's width. The south edge
 holds the ``pkt_*`` stream (258 pins), ``clk``, ``rst_n``, ``scan_en`` and
