@@ -126,7 +126,7 @@ marked as not run yet has no result so far.
      - floorplan checks of both levels (pins on the top's tracks in all four
        orientations, in CI), routing and DRC of the top (run r18: no marker at
        a partition's pins; the 1,095 router markers lie at bank 2's pins,
-       where the rows were too narrow, see finding R4's run r20b; run r22:
+       where the rows were too narrow, see finding R4's run r20b; run r23:
        sign-off's routing, drc and lvs checks pass)
    * - R11
      - Counting insertion delay against the 612 ps partition output budget
@@ -138,7 +138,7 @@ marked as not run yet has no result so far.
        insertion delay cancels at each level, and the spine's clock spreads
        from mid-height on each side of the bank stack.
      - sign-off timing at both levels and flat timing of both levels (run
-       r22: sign-off's slack check passes at both levels, the top with
+       r23: sign-off's slack check passes at both levels, the top with
        setup +26.5 ps and hold +7.9 ps; flat timing with all four
        partition instances passes, setup +1.8 ps at SS and hold +4.1 ps
        at FF)
@@ -162,7 +162,7 @@ marked as not run yet has no result so far.
      - The top's drop analysis loads each partition instance's supply pins
        with the partition's full power from its own power run, and fails if
        an instance has no load.
-     - ir check of the top (run r22: each copy loaded with the
+     - ir check of the top (run r23: each copy loaded with the
        partition's 54.4 mW from its own power run, drop 1.31% against 2%)
    * - E3
      - ``pkt_data[3:0]``, the opcode of a waiting header, reached ``pkt_ready``
@@ -182,4 +182,4 @@ marked as not run yet has no result so far.
        held header), the check in every bench run but the workload that
        ``pkt_ready`` does not change within a cycle, and a fan-in trace of
        ``pkt_ready`` in the synthesized top that finds no input port; the
-       top with the new parser passes sign-off (run r22)
+       top with the new parser passes sign-off (run r23)

@@ -918,29 +918,30 @@ and the check allows synthesized cells up to 1.5 times them.
      - repair
      - taps
      - final, total
-   * - ``ebc_partition`` (run r12)
+   * - ``ebc_partition`` (run r23)
      - 24,000
      - 27,368
      - 25,383
      - 1,737
-     - 9,576
+     - 9,589
      - 1,986
      - 4,285
-     - 42,967
-   * - spine of ``tehachapi_ebc`` (run r18)
+     - 42,980
+   * - spine of ``tehachapi_ebc`` (run r23)
      - 16,000
-     - 15,703
-     - 14,369
-     - 532
-     - 2,826
-     - 5,116
-     - 5,159
-     - 28,003
+     - 15,781
+     - 14,542
+     - 595
+     - 3,230
+     - 6,636
+     - 5,876
+     - 30,880
 
-The four partitions and the spine hold 199,871 cells on the final layouts
-of runs r12 and r18, against the estimate of about 112,000 placed cells.
-Most of the difference is hold buffers (41,130), taps (22,299) and repair
-buffers (13,060), which the estimate did not count, and the synthesized
+The spine's total includes one tie cell. The four partitions and the spine
+hold 202,800 cells on the final layouts of run r23, against the estimate of
+about 112,000 placed cells. Most of the difference is hold buffers
+(41,586), taps (23,016) and repair buffers (14,580), which the estimate did
+not count, and the synthesized
 partition's 14% over its estimate.
 
 Verification
