@@ -299,3 +299,27 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - 0 markers
      - 25,004
      - 3,497
+   * - r23
+     - ebc_partition
+     - d02ab31 (clean checkout, one ``make signoff``)
+     - RTL to GDS and views, SIGNOFF PASS, ``--release`` PASS; the same
+       DEF as runs r19 and r22
+     - +31.0
+     - 0.0
+     - +12.5 (SS), +4.1 (FF)
+     - 0
+     - 0 markers
+     - 38,695
+     - 6,807
+   * - r23
+     - tehachapi_ebc
+     - d02ab31 (clean checkout, one ``make signoff``)
+     - RTL to GDS and views, SIGNOFF PASS, ``--release`` PASS, every own
+       check passing; the same DEF as run r22
+     - +26.5 (sign-off), +30.9 (flow)
+     - 0.0
+     - +20.2 (SS), +7.9 (FF, sign-off)
+     - 0
+     - 0 markers
+     - 25,004
+     - 3,497
