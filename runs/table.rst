@@ -349,3 +349,17 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - n/a
      - n/a
      - n/a
+   * - r26
+     - tehachapi_ebc
+     - flow of this record's commit (trial from r23's placed database)
+     - trial to the finish: the banks' leaves on the spread above the
+       taps, incremental routes by resistance; routed repair 378 cells
+       (343 hold), one endpoint missing hold before it; no GDS, no
+       sign-off
+     - +39.2 (flow)
+     - 0.0
+     - +27.8 (SS), +9.1 (FF, flow)
+     - 0
+     - 0 markers
+     - 24,530
+     - n/a

@@ -114,11 +114,13 @@ set clock_slew_routed_target 57.0
 # early against it, as its root and input pin with a count of delay
 # buffers, and only once no branch is early, each early partition chain
 # and bank leaf
-# A bank's leaf hangs below a branch, so the two delays add: taken
-# together on the routed layout of run r15 the banks came 150 ps after
-# the target, and in the full route's balance of run r23 bank 2's branch
-# took two delay buffers and its leaf a third in one round, which left
-# its clock pin at 616.9 ps against the registers' 561.7 ps.
+# The leaves and chains are timed on the registers' settled arrivals. When
+# the banks' leaves hung below a band's tap, a branch's delays and a
+# leaf's added: taken together on the routed layout of run r15 the banks
+# came 150 ps after the target, and in the full route's balance of run
+# r23 bank 2's branch took two delay buffers and its leaf a third in one
+# round, which left its clock pin at 616.9 ps against the registers'
+# 561.7 ps. The leaves now hang on the spread above the taps.
 proc clock_balance_delays {block target insertion} {
   global delay_step
   set delays {}
@@ -161,8 +163,10 @@ proc clock_chain_arrivals {block insertion} {
 # of its root, and once no branch is early, each early bank its leaf and
 # each early partition its chain, for up to four rounds of incremental
 # routes. With no target given, the latest branch of the first round sets
-# it, and it stays there. The target is returned.
-proc balance_on_routes {label block insertion register_target report} {
+# it, and it stays there. The target is returned. The route flags are those
+# of the route that the balance follows, so that the nets it reroutes take
+# their layers by the same rule.
+proc balance_on_routes {label block insertion register_target report {route_flags {}}} {
   for {set round 1} {$round <= 4} {incr round} {
     set branches [clock_branches $block]
     set means [lmap branch $branches {mean_arrival [lindex $branch 2]}]
@@ -180,7 +184,7 @@ proc balance_on_routes {label block insertion register_target report} {
     # call and the updates during the edits route under it: without it the
     # repair in run r14 stopped inside repair_design with GRT-0232 after 40
     # minutes on one thread.
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental -allow_congestion {*}$route_flags
     foreach {inst pin count} $delays {
       for {set buffer 0} {$buffer < $count} {incr buffer} {
         delay_clock_input $inst $pin
@@ -188,7 +192,7 @@ proc balance_on_routes {label block insertion register_target report} {
     }
     detailed_placement
     assign_tree_ndr $block
-    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    global_route -end_incremental -allow_congestion -congestion_report_file $report {*}$route_flags
     estimate_parasitics -global_routing
   }
   return $register_target

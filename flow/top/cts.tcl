@@ -558,21 +558,16 @@ balance_branches branches [concat $bands $gated]
 
 # Hang each bank's clock pin on the tree
 # The bank takes a leaf buffer of its own beside its clock pin, fed from
-# the nearest net that drives leaf buffers of a band's registers, so that
-# it is clocked with them. A bank still early by most of a delay
-# buffer gets one ahead of its leaf.
-proc leaf_buffer_net {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set below [[$inst findITerm Y] getNet]
-    if {[llength [tree_nets $below]] == 1 && [llength [tree_registers $below]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# the spread above the taps, and delay buffers ahead of the leaf bring it
+# to the registers' mean. The feed is the net of the spread on the pin's
+# side of the stack with the latest arrival within 60 um of the pin, else
+# the nearest one on that side, so that no bank's clock crosses the stack.
+# Hung below a tap, a bank took every delay that balanced the tap's band:
+# in run r23 bank 2's leaf hung below a band that took two delays for its
+# registers, which left the bank 29 ps after the registers' mean on the
+# full route's estimate and 63 ps after it once routed (trial r24), and
+# most of the routed repair's hold buffers at the bank's write-data
+# inputs. Above the taps, no band's delay moves a bank.
 proc spine_register_pins {} {
   global tap_nets gates
   set pins {}
@@ -585,12 +580,6 @@ proc spine_register_pins {} {
   return $pins
 }
 
-set feeder_nets {}
-foreach net [concat {*}[lmap tap $tap_nets {tree_nets $tap}]] {
-  if {[leaf_buffer_net $net]} {
-    lappend feeder_nets $net
-  }
-}
 set register_pins [spine_register_pins]
 set register_mean [mean_arrival $register_pins]
 set leaf_buffer BUFx8_ASAP7_75t_L
@@ -600,21 +589,25 @@ foreach iterm $bank_clocks {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set latest ""
   set nearest ""
-  set nearest_distance 0
-  foreach net $feeder_nets {
+  foreach net $candidates {
     lassign [[[driver_of $net] getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
+    if {[stack_side $driver_x] ne [stack_side $x]} continue
+    set distance [net_distance $net $x $y]
+    if {$nearest eq "" || $distance < [net_distance $nearest $x $y]} {
       set nearest $net
-      set nearest_distance $distance
+    }
+    if {$distance <= 60 * $dbu && ($latest eq "" || [net_arrival $net] > [net_arrival $latest])} {
+      set latest $net
     }
   }
+  set feed [expr {$latest ne "" ? $latest : $nearest}]
   set name "[$bank getName]_clock"
-  $iterm connect [add_clock_buffer $leaf_buffer $name $nearest $x $y]
+  $iterm connect [add_clock_buffer $leaf_buffer $name $feed $x $y]
   lappend bank_leaves [$block findInst $name]
-  puts [format "Clock: %s on a leaf buffer from %s, %.1f um away" [$bank getName] [$nearest getName] \
-    [expr {$nearest_distance / double($dbu)}]]
+  puts [format "Clock: %s on a leaf buffer from %s at %.1f ps, %.1f um away" [$bank getName] [$feed getName] \
+    [net_arrival $feed] [expr {[net_distance $feed $x $y] / double($dbu)}]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -622,13 +615,21 @@ for {set round 1} {$round <= 4} {incr round} {
   set delayed 0
   foreach leaf $bank_leaves {
     set bank_pin [get_pins -of_objects [get_nets -of_objects [get_pins "[$leaf getName]/Y"]] -filter "direction == input"]
-    if {$register_mean - [get_property $bank_pin arrival_max_rise] < 0.75 * $delay_step} continue
-    delay_clock_input $leaf A
-    incr delayed
+    set count [expr {int(($register_mean - [get_property $bank_pin arrival_max_rise]) / $delay_step + 0.25)}]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      delay_clock_input $leaf A
+    }
+    incr delayed [expr {max(0, $count)}]
   }
+  puts [format "Clock: banks round %d, %d delay buffers against the registers' mean %.1f ps" $round $delayed \
+    $register_mean]
   if {!$delayed} break
   detailed_placement
   estimate_parasitics -placement
+}
+foreach leaf $bank_leaves {
+  set bank_pin [get_pins -of_objects [get_nets -of_objects [get_pins "[$leaf getName]/Y"]] -filter "direction == input"]
+  puts [format "Clock: %s at %.1f ps" [get_full_name $bank_pin] [get_property $bank_pin arrival_max_rise]]
 }
 
 # Feed each partition ahead of the spine's registers by its insertion delay

@@ -283,11 +283,13 @@ puts "Timing: [llength $touched] nets rerouted after the repair"
 # capacity, took the router from 301 to 1,087 markers, most of them by
 # bank 2's pins, among them a short of obs_data[634] to a VSS strap on M6
 # that the first routing did not have. The nets that keep their wires are
-# left as they are. The tree's new nets take its rule first.
+# left as they are. The tree's new nets take its rule first, and layers
+# are assigned by resistance as in the full route, so that a touched long
+# net keeps to the upper layers.
 assign_tree_ndr $block
 set_top_routing_layers
 global_route -allow_congestion -congestion_iterations 30 \
-  -congestion_report_file $build/reports/congestion_eco_$pass.rpt
+  -congestion_report_file $build/reports/congestion_eco_$pass.rpt -resistance_aware
 puts "Routing: [count_markers $build/reports/congestion_eco_$pass.rpt] congested gcells on the guides of the repair"
 
 # Route the touched nets on the router's 12 threads in a session of its

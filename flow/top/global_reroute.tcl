@@ -65,7 +65,8 @@ estimate_parasitics -global_routing
 report_figures "full route read" $corners
 set insertion [partition_insertion_delay [partition_view SS]]
 detailed_placement
-balance_on_routes "full route" $block $insertion "" $build/reports/congestion_reroute_balance.rpt
+balance_on_routes "full route" $block $insertion "" $build/reports/congestion_reroute_balance.rpt \
+  -resistance_aware
 read_sdc $::env(TOP_SDC)
 free_scan_enable
 estimate_parasitics -global_routing
@@ -77,14 +78,20 @@ report_figures "full route balanced" $corners
 # slew 374.3 against 279.9 ps), which left 95 pins over the 320 ps limit
 # against 3 on the full route, and the repair on the routed layout
 # buffered 80 nets with 124 buffers.
-global_route -start_incremental -allow_congestion
+# The incremental routes assign layers by resistance as the full route
+# does: in trial r26 a clone that the setup repair added put a new pin on
+# a 121 um net that the full route had run on M5, and the incremental
+# route without that rule took it back on M3 for 123 um, which turned
+# +11.4 ps of setup before the repair into -28.8 ps after it.
+global_route -start_incremental -allow_congestion -resistance_aware
 repair_design -max_wire_length 160 -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 detailed_placement
 check_placement -verbose
 assign_tree_ndr $block
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_reroute_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_reroute_repair.rpt \
+  -resistance_aware
 
 # Report timing on the new routes
 estimate_parasitics -global_routing
