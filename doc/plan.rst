@@ -418,7 +418,7 @@ estimate's slack, whose guides the detailed router takes. The partition's
 timing view gives its input pins no slew limit and takes its input checks
 with no slew at them, so the top holds those slews down itself. On the
 routed layout a repair stage balances the tree again on the extracted
-parasitics and repairs slew, setup (25 ps margin) and hold (15 ps margin),
+parasitics and repairs slew, setup (25 ps margin) and hold (8 ps margin),
 and gives a driving buffer to each net still over the slew limit and each
 partition input over 290 ps. The nets that it changes are estimated on
 placement, and each gets guides of its own before it is routed again: a

@@ -168,7 +168,13 @@ report_figures "extracted balance" $corners
 # The margins stand for the routes that the changed nets get: in run r17,
 # with 10 ps for setup and 5 ps for hold, the final extraction came out
 # 20.8 ps worse in setup and 11.7 ps worse in hold at FF than the repair
-# had reckoned.
+# had reckoned. The hold margin is the full route's 8 ps: since the tree
+# is balanced on the routes, the detailed route leaves few endpoints near
+# zero, and in run r26 a 15 ps margin took 338 endpoints between 0 and
+# 15 ps, most of them bank inputs, and added 280 hold buffers and 771
+# rerouted nets for one endpoint that missed by 1.0 ps. Its final hold at
+# FF came out 5.9 ps under that margin. The second pass repairs any miss
+# that the routes of the first pass leave.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set max_wire_length 160
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
@@ -178,7 +184,7 @@ repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 # ahead of its fanout, which the routes then took to -14.9 ps of setup at
 # a clock gate's enable.
 repair_timing -setup -setup_margin 25 -repair_tns 100
-if {[catch {repair_timing -hold -setup_margin 25 -hold_margin 15 -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -setup_margin 25 -hold_margin 8 -max_buffer_percent 5} message]} {
   puts "Timing: hold repair stopped at its limit of buffers, hold is left as the finish stage reports it ($message)"
 }
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
