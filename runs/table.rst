@@ -363,3 +363,16 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - 0 markers
      - 24,530
      - n/a
+   * - r27
+     - tehachapi_ebc
+     - 3d0a891 (trial from trial r26's detailed route)
+     - trial of the routed repair with an 8 ps hold margin: 73 cells
+       added (38 hold), 163 nets rerouted in one router session, no
+       second pass; no GDS, no sign-off
+     - +39.0 (flow)
+     - 0.0
+     - +14.8 (SS), +4.1 (FF, flow)
+     - 0
+     - 0 markers
+     - 24,225
+     - n/a
