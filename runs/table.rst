@@ -376,3 +376,28 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - 0 markers
      - 24,225
      - n/a
+   * - r28
+     - ebc_partition
+     - 3d0a891
+     - one ``make signoff`` from a clean checkout: GDS, views and
+       SIGNOFF PASS (27 checks; ``--release`` 28); the layout of r23
+     - +31.0
+     - 0.0
+     - +12.5 (SS), +4.1 (FF)
+     - 0
+     - 0 markers
+     - 38,695
+     - 6,807
+   * - r28
+     - tehachapi_ebc
+     - 3d0a891
+     - the same ``make signoff``: GDS, views and SIGNOFF PASS (28
+       checks), every own check passing; routed repair 73 cells, one
+       router session
+     - +39.0
+     - 0.0
+     - +6.8 (FF)
+     - 0
+     - 0 markers
+     - 24,217
+     - 3,464
