@@ -158,8 +158,15 @@ In a second clone at commit 3d0a891, ``make round-trip`` on the RTL gave
 twelve bench runs on the RTL. CI (``.ci/run`` in a clean clone with an
 empty HOME) passed 12 of 12 steps at commit c0b22aa, whose build stages
 and checks are those of 3d0a891 (28 minutes, beside the partition's
-sign-off). The top's release run (``signoff run --release``) was not
-run on this run's layout.
+sign-off) and again at commit 200a745, this run's records (22 minutes,
+beside the top's release run). The top's release run (``signoff run
+signoff/tehachapi_ebc.toml --release -j 8``, in its own folder of the same
+clone, 22:09 to 22:51) compared its figures with this run's
+``runs/signoff.csv`` and passed:
+
+::
+
+   SIGNOFF PASS tehachapi_ebc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Not judged
 ----------

@@ -392,7 +392,7 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - tehachapi_ebc
      - 3d0a891
      - the same ``make signoff``: GDS, views and SIGNOFF PASS (28
-       checks), every own check passing; routed repair 73 cells, one
+       checks; ``--release`` 29), every own check passing; routed repair 73 cells, one
        router session
      - +39.0
      - 0.0
