@@ -9,13 +9,16 @@ free_scan_enable
 file mkdir $build/reports
 
 # Route on M2 to M7 with the guides from global routing
-# The router runs on 12 threads, fixed so that the result repeats, for up
-# to 16 rounds; it stops on its own once no marker is left, and the markers
-# left are reported. Stopped after 4 rounds, run r18 kept 301 markers.
+# The router runs on 12 threads, fixed so that the result repeats, and
+# stops on its own once no marker is left; the markers left are reported.
+# Stopped after 4 rounds, run r18 kept 301 markers. Stopped after 16, run
+# r28 kept 18, still falling (98, 54, 54, 18 in its last four rounds), all
+# but one in one spot among bank 2's write-data pins, so the router now has
+# up to 64 rounds, its own default.
 set_thread_count 12
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/maze.log \
-  -droute_end_iter 16 -verbose 1
+  -droute_end_iter 64 -verbose 1
 
 # Count the router's markers
 puts "Routing: [count_markers $build/reports/route_drc.rpt] markers left by the detailed router"
