@@ -401,3 +401,29 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - 0 markers
      - 24,217
      - 3,464
+   * - r29
+     - ebc_partition
+     - 4c71cbe
+     - ``make signoff`` on run r28's build folder: the partition's stages
+       taken from r28, SIGNOFF PASS (27 checks); the layout of r23
+     - +31.0
+     - 0.0
+     - +12.5 (SS), +4.1 (FF)
+     - 0
+     - 0 markers
+     - 38,695
+     - 6,807
+   * - r29
+     - tehachapi_ebc
+     - 4c71cbe
+     - the same ``make signoff``, the top rebuilt from its detailed route,
+       which ended at no marker in 33 rounds: GDS, views and SIGNOFF PASS
+       (28 checks), every own check passing; routed repair 72 cells, one
+       router session
+     - +38.8
+     - 0.0
+     - +6.0 (FF)
+     - 0
+     - 0 markers
+     - 24,216
+     - 3,464
