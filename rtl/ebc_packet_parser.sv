@@ -64,6 +64,7 @@ module ebc_packet_parser
   logic       load_beat;
   logic       last_brick;
   logic       last_beat;
+  logic       low_write;
   logic       ld_write;
   logic       beat_clk;
   logic       ld_clk;
@@ -193,13 +194,21 @@ module ebc_packet_parser
     end
   end
 
-  assign bank_write = bank_write_q;
+  // A frame beat taken at the first edge that samples rst_n low writes no
+  // bank and completes no frame, since pin_rst_n is low in the next cycle.
+  assign bank_write = bank_write_q & {BANKS{pin_rst_n}};
   assign bank_write_addr = bank_write_addr_q;
   assign bank_write_data = beat_q;
-  assign frame_complete = complete_q;
+  assign frame_complete = complete_q && pin_rst_n;
   assign complete_buffer = bank_write_addr_q[BANK_ADDR_BITS-1];
 
   // Split a load beat into its low and high pair
+  // The low pair goes out in the cycle after the beat only while pin_rst_n
+  // is high, and the high pair only after its low pair. So a beat taken at
+  // the first edge that samples rst_n low writes neither pair, and a beat
+  // taken before it writes both before parser_rst_n clears this stage.
+  assign low_write = load_low_q && pin_rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_low_q <= 1'b0;
@@ -207,14 +216,14 @@ module ebc_packet_parser
       ld_valid_q <= '0;
     end else begin
       load_low_q <= load_beat;
-      load_high_q <= load_low_q;
+      load_high_q <= low_write;
       for (int part = 0; part < PARTITIONS; part++) begin
         ld_valid_q[part] <= ld_write && (load_partition_q == part[1:0]);
       end
     end
   end
 
-  assign ld_write = load_low_q || load_high_q;
+  assign ld_write = low_write || load_high_q;
 
   ebc_clock_gate u_load_gate (
     .clk(clk),
