@@ -287,7 +287,8 @@ Throughput
 
 The goal is a sustained average of 2.4 bricks a cycle across the array at
 ``LANES`` = 2, and 1.8 at ``LANES`` = 1. Only the bricks that the reference
-model's order of checking requires are counted.
+model's order of checking requires are counted, which are every descriptor
+of an edge up to and including its first hit, one with a zero mask too.
 
 The four banks set the ceiling. Each bank grants one lane a cycle, and a lane
 whose head request loses waits with the rest of its queue behind it. With
@@ -324,10 +325,20 @@ the goal is near 10% (2.6 against 2.4), so every stage added to the request
 pipeline must be justified. If the measured figure falls short, the next step
 is to drop a lane's queued requests for a dropped edge in the spine.
 
-You read the measured figure from the testbench's workload run, which uses a
-full edge store (every row at least 90% full), about a third of the edges
-blocked and frames sent back to back, and prints
-``FIGURE bricks_per_kcycle N``.
+You read the measured figure from the testbench's workload run, which prints
+``FIGURE bricks_per_kcycle N``. It fills every row to at least 90% with 64
+records of 8 to 12 bricks, each brick with 1 to 3 non-zero quads and an
+index drawn uniformly from 0 to 127, and sends six frames back to back. Each
+frame sets single obstacle bits, each in a brick chosen uniformly among the
+bricks of an edge picked at random, until about a third of the edges are
+blocked. An edge that has such a bit in a brick of the same index is
+blocked there too, so the first hits spread evenly over the records'
+bricks. The figure is the required bricks of frames 2 to 6 divided by the
+cycles from the end beat of frame 1 to that of frame 6. With
+``+first_hit=1`` added to the run, every blocked edge is hit at its first
+brick, and seeds 1 to 3 give 2.25 to 2.28 bricks a cycle at ``LANES`` = 2
+and 1.83 to 1.84 at ``LANES`` = 1 (set in ``ebc_pkg``), against 2.64 to
+2.70 and 2.13 to 2.16 without it.
 
 Reset
 -----

@@ -62,6 +62,7 @@ module tehachapi_ebc_tb;
     beat_t packet_out[$];
     beat_t cut_load[$];
     bit header_noise;
+    bit first_hit;
     int unsigned last_tag;
     int unsigned configs_accepted;
     longint unsigned beats_accepted;
@@ -87,6 +88,7 @@ module tehachapi_ebc_tb;
       model = new();
       image = new();
       header_noise = 1'b1;
+      first_hit = 1'b0;
       last_tag = random_below(256);
       configs_accepted = 0;
       beats_accepted = 0;
@@ -866,10 +868,14 @@ module tehachapi_ebc_tb;
     // Hits are placed one bit at a time on edges not yet blocked, and the rest of the
     // frame is filled only where no counted edge has a bit, so the blocked share stays
     // close to the target while a brick delivered from the wrong index still shows.
+    // With first_hit set, a hit bit is taken only from an edge's first brick and
+    // only where no later brick of any edge has it, so every blocked edge is hit
+    // at its first brick.
     function void make_frame(int unsigned blocked_percent, int unsigned first_percent, int unsigned noise_level);
       edge_record records[$];
       bit blocked[$];
       brick_t used_bits [BRICKS];
+      brick_t later_bits [BRICKS];
       int unsigned order[$];
       int unsigned target;
       int unsigned total = 0;
@@ -877,12 +883,16 @@ module tehachapi_ebc_tb;
       for (int b = 0; b < BRICKS; b++) begin
         obstacle[b] = '0;
         used_bits[b] = '0;
+        later_bits[b] = '0;
       end
       foreach (records[k]) begin
         blocked.push_back(1'b0);
         order.push_back(k);
         foreach (records[k].brick[i]) begin
           used_bits[records[k].brick_index[i]] |= records[k].brick[i];
+          if (i != 0) begin
+            later_bits[records[k].brick_index[i]] |= records[k].brick[i];
+          end
         end
       end
       for (int i = order.size() - 1; i > 0; i--) begin
@@ -914,8 +924,16 @@ module tehachapi_ebc_tb;
         if (candidates.size() == 0) begin
           continue;
         end
-        position = chance(first_percent) ? candidates[0] : candidates[random_below(candidates.size())];
-        chosen = records[k].brick[position];
+        if (first_hit) begin
+          position = 0;
+          chosen = records[k].brick[0] & ~later_bits[records[k].brick_index[0]];
+          if (chosen == '0) begin
+            continue;
+          end
+        end else begin
+          position = chance(first_percent) ? candidates[0] : candidates[random_below(candidates.size())];
+          chosen = records[k].brick[position];
+        end
         for (int b = 0; b < BRICK_BITS; b++) begin
           if (chosen[b]) begin
             bits.push_back(b);
@@ -1686,11 +1704,19 @@ module tehachapi_ebc_tb;
     longint unsigned window_start;
     longint unsigned window_end;
     int unsigned first;
+    int unsigned first_hit = 0;
     stim.image.reserved_noise = 1'b0;
     stim.header_noise = 1'b0;
     idle_noise = 1'b0;
     move_inputs = 1'b0;
     $display("workload: full store, a third of the edges blocked, frames back to back");
+
+    // Hit every blocked edge at its first brick on request
+    void'($value$plusargs("first_hit=%d", first_hit));
+    stim.first_hit = (first_hit != 0);
+    if (stim.first_hit) begin
+      $display("workload: every blocked edge hit at its first brick");
+    end
 
     // Fill every row and load each partition in one packet of 1024 beats
     for (int p = 0; p < PARTITIONS; p++) begin
