@@ -145,9 +145,9 @@ in which valid and ready are both high at the rising edge of ``clk``. Once
 ``res_valid`` is high, ``res_data`` holds its value and ``res_valid`` stays
 high until the beat is taken. ``pkt_ready`` is driven from registers only,
 so no input port (``pkt_valid``, ``pkt_data`` or any other) reaches it within
-a cycle. It can go high or low in any cycle, whatever ``pkt_valid`` is. The
-sender can raise or drop ``pkt_valid`` in any cycle, and the checker takes a
-beat only in a cycle in which both are high.
+a cycle. It does not wait for ``pkt_valid``. The sender can raise or drop
+``pkt_valid`` in any cycle, and the checker takes a beat only in a cycle in
+which both are high.
 
 Packets
 -------
@@ -179,10 +179,10 @@ Header register
 ~~~~~~~~~~~~~~~
 
 While the checker waits for a header and is open (released from reset and
-not in the low state of a load beat), ``pkt_ready`` is high and a header beat
-of any opcode moves into a header register. The header takes effect in the
-next cycle, and you can send the packet's body beats from that cycle on, so
-no idle cycle separates a header from its first body beat. A frame packet
+not in the cycle after a load body beat), ``pkt_ready`` is high and a header
+beat of any opcode moves into a header register. The header takes effect in
+the next cycle, and you can send the packet's body beats from that cycle on,
+so no idle cycle separates a header from its first body beat. A frame packet
 therefore takes 129 cycles of the stream, and a configuration or
 no-operation header takes one.
 
@@ -227,6 +227,8 @@ edge.
      - 1
      - brick 0, as the header takes effect
 
+A header that moves at edge ``e`` itself is held in the same way.
+
 Frame packet
 ~~~~~~~~~~~~
 
@@ -258,8 +260,8 @@ beat writes two pairs, ``p`` from bits 127 to 0 and ``p+1`` from bits 255 to
 128, and the next beat continues at ``p+2``. Within a pair, bits 63 to 0 are
 the even slot. Starting from an even pair, a beat therefore carries four
 consecutive slots, slot ``4j+i`` in bits ``64i+63`` to ``64i``. Pair
-addresses wrap from 2,047 to 0 in the same partition. Load beats can be
-accepted at half the clock rate.
+addresses wrap from 2,047 to 0 in the same partition. ``pkt_ready`` is low
+in the cycle after each load body beat and high again in the next.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -304,10 +306,13 @@ being checked.
 
 Every record counted by the configuration gives exactly one result in every
 check. A beat can hold results of any lanes and partitions in any fields, and
-fields whose present bit is 0 carry nothing. The beat with bit 48 set is the
-frame's last, and it can carry results or none. A frame whose counts are all
-zero gives exactly one beat, with bit 48 set and no results. All results of a
-frame come before any result of the next frame.
+fields whose present bit is 0 carry nothing and are 0. Every beat without bit
+48 carries at least one result. The beat with bit 48 set is the frame's last,
+and it can carry results or none. A frame whose counts are all zero gives
+exactly one beat, with bit 48 set and no results. All results of a frame come
+before any result of the next frame. No bound is given on the time from a
+frame's last beat to its last result beat beyond the throughput goal
+(*Tehachapi-EBC plan*, section Throughput).
 
 Ordering and shared resources
 -----------------------------
@@ -360,11 +365,12 @@ that a load packet cut short by the reset has written only the pairs before
 it.
 
 ``pkt_ready`` and ``res_valid`` are low from the first rising edge of
-``clk`` at which ``rst_n`` is sampled low, and stay low until the reset
-pipeline has released every register, at most 4 cycles after the first edge
-at which ``rst_n`` is sampled high. In the cycle in which ``rst_n`` first
-goes low they can still be high, because the pin is registered before it
-reaches them, and a beat moved in that cycle is lost with the reset. The
+``clk`` at which ``rst_n`` is sampled low, and ``res_valid`` stays low until
+the reset pipeline has released every register. ``pkt_ready`` is low up to
+the third rising edge after the first edge that samples ``rst_n`` high and
+high at the fourth, where a beat can move. In the cycle in which ``rst_n``
+first goes low they can still be high, because the pin is registered before
+it reaches them, and a beat moved in that cycle is lost with the reset. The
 first beat after reset must be a header.
 
 Partition ports
@@ -519,4 +525,5 @@ one flip-flop per cycle from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to
 top chains ``4n`` to ``4n+3``), and chains 16 to 19 run through the spine.
 The scan flip-flops (``SDFHx1``) have only an inverted output, so a chain can
 invert data. The order and length of each chain are given in the
-implementation notes of each level.
+implementation notes of each level. Scan shift overwrites the edge store and
+both frame buffers, so you must load the store again after it.

@@ -417,24 +417,24 @@ the global routes, where delay buffers ahead of every early branch, bank
 leaf and partition chain bring each to the latest branch of the first
 round, which stays the target for the later rounds.
 
-The top's global routing runs in three stages: the first route, which
-takes about 35 minutes over the crowded bank stack and is saved with its
-segments; the tree's balance and the repair of slew and setup, which read
-the route back from the segments and reroute only the nets that change,
-every incremental route allowing the congestion that the first route let
-through, and which also give every net whose slew at a partition input
-exceeds 250 ps a strong buffer at its driver; and a full route of the
-repaired netlist, with layers assigned by resistance on the placement
-estimate's slack, whose guides the detailed router takes. The partition's
-timing view gives its input pins no slew limit and takes its input checks
-with no slew at them, so the top holds those slews down itself. On the
-routed layout a repair stage balances the tree again on the extracted
-parasitics and repairs slew, setup (25 ps margin) and hold (8 ps margin),
-and gives a driving buffer to each net still over the slew limit and each
-partition input over 290 ps. The nets that it changes are estimated on
-placement, and each gets guides of its own before it is routed again: a
-net whose pins span more than 20 um runs on M4 to M7 between its pins. A
-cell that changed only its threshold voltage keeps its wires.
+The top's global routing runs in three stages: the first route, which takes
+about 35 minutes over the crowded bank stack and is saved with its segments;
+the tree's balance and the repair of slew and setup, which read the route back
+from the segments and reroute only the nets that change, every incremental
+route allowing the congestion that the first route let through; and a full
+route of the repaired netlist, with layers assigned by resistance on the
+placement estimate's slack, on which the tree is balanced again and slew,
+setup and hold are repaired, and whose guides the detailed router takes. The
+partition's timing views give every data input a 250 ps ``max_transition`` and
+hold its input checks in tables over 5 to 250 ps of input slew, so each repair
+holds the slew at a partition input to that limit as it does at any other pin.
+On the routed layout a repair stage balances the tree again on the extracted
+parasitics and repairs slew, setup (25 ps margin) and hold (8 ps margin), and
+gives a driving buffer to each net still over a slew limit. The nets that it
+changes are estimated on placement, and each gets guides of its own before it
+is routed again: a net whose pins span more than 20 um runs on M4 to M7
+between its pins. A cell that changed only its threshold voltage keeps its
+wires.
 
 Port budgets at both levels count from the mean clock arrival at the port
 registers, so the insertion delay cancels at each level and does not eat
