@@ -976,8 +976,11 @@ runs are named by their ``+test`` argument.
      - full store, a third of the edges blocked, frames back to back, and
        the throughput figure ``bricks_per_kcycle``
    * - ``reset`` (two seeds)
-     - 16-cycle resets in every phase of traffic, ports low in reset and an
-       access in the first cycle after it
+     - 16-cycle resets in every phase of traffic, ports low in reset, an
+       access in the first cycle after it, load and frame body beats moved
+       at the first edge that samples ``rst_n`` low (the load beat writes
+       neither of its pairs, the frame beat completes no frame), and the
+       store as each cut load left it, checked before it is loaded again
    * - ``stalls``
      - long ``res_ready`` stalls in hit-heavy traffic and ``pkt_valid`` gaps
    * - ``banks``

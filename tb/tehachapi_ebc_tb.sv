@@ -27,6 +27,7 @@ module tehachapi_ebc_tb;
   localparam int HEADER_ROW_RECORDS = 32;
   localparam int HOLD_CYCLES = 200;
   localparam int RELEASE_LIMIT = 8;
+  localparam int RESULT_SETTLE = 64;
 
   typedef struct {
     int unsigned bricks_min;
@@ -323,6 +324,55 @@ module tehachapi_ebc_tb;
           break;
         end
       end
+    endfunction
+
+    // Give every record of a row a new edge ID and new quads
+    // The layout stays, so a load of the row cut at any beat leaves only
+    // whole records, new ones ahead of the cut and old ones behind it.
+    function void relabel_row(int unsigned part, int unsigned row);
+      int unsigned old_ids[$] = row_ids[part][row];
+      int unsigned start = 0;
+      row_ids[part][row].delete();
+      for (int k = 0; k < image.records[part][row]; k++) begin
+        slot_t header = image.slot[part][row][start];
+        int unsigned id = take_id();
+        int unsigned slot = start + 1;
+        header[HDR_EDGE_LSB +: EDGE_BITS] = EDGE_BITS'(id);
+        image.slot[part][row][start] = header;
+        row_ids[part][row].push_back(id);
+        for (int i = 0; i < header[HDR_COUNT_LSB +: 8]; i++) begin
+          logic [3:0] mask = image.slot[part][row][slot][DESC_MASK_LSB +: 4];
+          slot += 1;
+          for (int q = 0; q < 4; q++) begin
+            if (mask[q]) begin
+              image.slot[part][row][slot] ^= sparse_quad(random_range(1, 4));
+              slot += 1;
+            end
+          end
+        end
+        start += header[HDR_LENGTH_LSB +: HDR_LENGTH_BITS];
+      end
+
+      // Free the old IDs only now, so that no new record reuses one
+      foreach (old_ids[i]) begin
+        id_pool.push_back(old_ids[i]);
+      end
+    endfunction
+
+    // Record of four slots, one brick with two quads of zeros or ones
+    // It fills exactly one beat of a load from an even pair, the header and
+    // descriptor in the low pair and the two quads in the high pair.
+    function edge_record beat_record(int unsigned id, int unsigned index, logic [3:0] mask, bit ones);
+      edge_record record = new(id);
+      record.brick_index.push_back(index);
+      record.quad_mask.push_back(mask);
+      record.brick.push_back(ones ? '1 : '0);
+      return record;
+    endfunction
+
+    function logic [3:0] two_quad_mask();
+      logic [3:0] masks [6] = '{4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100};
+      return masks[random_below(6)];
     endfunction
 
     // Bank walk records
@@ -771,6 +821,55 @@ module tehachapi_ebc_tb;
       plan[random_below(PARTITIONS)][random_below(ROWS)] = 0;
     endfunction
 
+    // Count the whole records at the start of a row of the model's store
+    // After a load cut by reset a row can hold a new record torn against an
+    // old one. Counting stops at the first record that is not well formed,
+    // has an unloaded slot or repeats an edge ID, so that every counted
+    // record has a defined result.
+    function int unsigned whole_records(int unsigned part, int unsigned row, ref bit taken [EDGES]);
+      int unsigned start = 0;
+      int unsigned count = 0;
+      while (count < 255 && start < ROW_SLOTS && model.written[part][row][start]) begin
+        slot_t header = model.store[part][row][start];
+        int unsigned id = header[HDR_EDGE_LSB +: EDGE_BITS];
+        int unsigned length = header[HDR_LENGTH_LSB +: HDR_LENGTH_BITS];
+        int unsigned bricks = header[HDR_COUNT_LSB +: 8];
+        int unsigned slot = start + 1;
+        bit whole = !taken[id] && bricks <= BRICKS && length != 0 && start + length <= ROW_SLOTS;
+        for (int i = 0; whole && i < bricks; i++) begin
+          logic [3:0] mask;
+          whole = slot < start + length && model.written[part][row][slot];
+          mask = whole ? model.store[part][row][slot][DESC_MASK_LSB +: 4] : 4'd0;
+          slot += 1;
+          for (int q = 0; whole && q < 4; q++) begin
+            if (mask[q]) begin
+              whole = slot < start + length && model.written[part][row][slot];
+              slot += 1;
+            end
+          end
+        end
+        if (!whole || slot != start + length) begin
+          break;
+        end
+        taken[id] = 1'b1;
+        count += 1;
+        start += length;
+      end
+      return count;
+    endfunction
+
+    // Counts that make a check read one partition as the store holds it
+    function void plan_whole(int unsigned part);
+      bit taken [EDGES];
+      foreach (taken[i]) begin
+        taken[i] = 1'b0;
+      end
+      plan_zero();
+      for (int r = 0; r < ROWS; r++) begin
+        plan[part][r] = whole_records(part, r, taken);
+      end
+    endfunction
+
     // Packet builders
     function void queue_row(int unsigned part, int unsigned row);
       if (image.used[part][row] != 0) begin
@@ -1103,6 +1202,8 @@ module tehachapi_ebc_tb;
   bit was_in_reset = 1'b1;
   bit await_first_accept = 1'b0;
   longint unsigned release_cycle = 0;
+  longint unsigned lost_beats = 0;
+  logic [PKT_BITS-1:0] lost_data = '0;
 
   // Header hold tracking
   bit trace_on = 1'b0;
@@ -1415,9 +1516,16 @@ module tehachapi_ebc_tb;
   // Port monitor, sampled at the rising edge
   // The ports may still be high in the first cycle of a reset, because the
   // pin is registered before it reaches them, so the check starts with the
-  // second cycle.
+  // second cycle. A beat that moves at that first edge is lost with the
+  // reset. The reference model was reset with rst_n and never takes it, so
+  // neither pair of such a load beat is in its store.
   always @(posedge clk) begin
     if (!rst_n) begin
+      if (!power_up && reset_low_cycles == 0 && pkt_valid === 1'b1 && pkt_ready === 1'b1) begin
+        lost_beats += 1;
+        lost_data = pkt_data;
+        $display("[%0d] beat %h moved at the first reset edge, lost with the reset", cycle, pkt_data[63:0]);
+      end
       if (reset_low_cycles >= 1 && !(power_up && reset_low_cycles < POWER_UP_SETTLE)) begin
         if (pkt_ready !== 1'b0) begin
           fail($sformatf("pkt_ready is %b in reset cycle %0d", pkt_ready, reset_low_cycles + 1));
@@ -1758,13 +1866,26 @@ module tehachapi_ebc_tb;
   endtask
 
   // Test reset
-  task automatic reset_traffic();
+  function automatic void fill_reset_row(int unsigned part, int unsigned row);
+    stim.clear_row(part, row);
+    void'(stim.fill_row(part, row, 16, stim.shape(1, 8, 1, 4, 4, 5, 20, -1)));
+  endfunction
+
+  // The row loaded next holds new records, the old ones under new IDs and
+  // quads, or the old ones again. A load that a reset is aimed at always
+  // changes the row, so that the check after the cut can tell old from new.
+  task automatic reset_traffic(int unsigned scenario);
     int unsigned part = random_below(PARTITIONS);
     int unsigned row = random_below(ROWS);
-    if (chance(50)) begin
-      stim.clear_row(part, row);
-      void'(stim.fill_row(part, row, 16, stim.shape(1, 8, 1, 4, 4, 5, 20, -1)));
-    end
+    string kinds [3] = '{"new records", "its records under new IDs and quads", "its records again"};
+    int unsigned kind = random_below((scenario == 0) ? 2 : 3);
+    case (kind)
+      0: fill_reset_row(part, row);
+      1: stim.relabel_row(part, row);
+      default: begin
+      end
+    endcase
+    $display("[%0d] loading partition %0d row %0d with %s", cycle, part, row, kinds[kind]);
     stim.queue_row(part, row);
     transmit();
     if (!abort) begin
@@ -1805,8 +1926,21 @@ module tehachapi_ebc_tb;
         default: hit = cycle >= start + depth;
       endcase
     end
-    repeat (random_below(3)) begin
-      @(negedge clk);
+
+    // Line up half of the resets in a load with a body beat that moves at
+    // the first reset edge. The ports are looked at after the falling edge,
+    // once the bench has driven the beat, and rst_n falls before the next
+    // rising edge.
+    if (scenario == 0 && chance(50)) begin
+      do begin
+        @(negedge clk);
+        #(low_ps / 8000.0);
+      end while (!traffic_done && stim.model.in_packet && stim.model.opcode == OP_LOAD &&
+                 !(pkt_valid === 1'b1 && pkt_ready === 1'b1));
+    end else begin
+      repeat (random_below(3)) begin
+        @(negedge clk);
+      end
     end
   endtask
 
@@ -1814,7 +1948,11 @@ module tehachapi_ebc_tb;
     string names [6] = '{"a load", "a frame packet", "result output", "a waiting frame", "a configuration",
                          "a random cycle"};
     wait_for_trigger(scenario);
-    $display("[%0d] reset during %s%s", cycle, names[scenario], traffic_done ? " (traffic had ended)" : "");
+    if (traffic_done) begin
+      $display("[%0d] reset during %s (traffic had ended)", cycle, names[scenario]);
+    end else begin
+      $display("[%0d] reset during %s", cycle, names[scenario]);
+    end
     apply_reset();
 
     // Offer a header in the first cycle after reset
@@ -1830,8 +1968,15 @@ module tehachapi_ebc_tb;
       end
     endcase
 
-    // Restore a cut load, then check the retained store
+    // Check the partition that a cut load left, then restore the load
     if (stim.cut_load.size() != 0) begin
+      int unsigned part = stim.cut_load[0][5:4];
+      stim.plan_whole(part);
+      $display("[%0d] checking partition %0d as the cut load left it: %0d and %0d whole records in rows 0 and 1",
+               cycle, part, stim.plan[part][0], stim.plan[part][1]);
+      send_config();
+      send_frame(40, 0, 1);
+      wait_results();
       $display("[%0d] sending the load cut by reset again", cycle);
       stim.packet_out = stim.cut_load;
       stim.cut_load.delete();
@@ -1842,25 +1987,162 @@ module tehachapi_ebc_tb;
     wait_results();
   endtask
 
+  // Offer a beat so that it moves at the first edge that samples rst_n low
+  // pkt_ready comes from registers, so the level seen after a falling edge
+  // holds at the next rising edge.
+  task automatic reset_with_beat(beat_t beat);
+    longint unsigned lost_before = lost_beats;
+    longint unsigned offered = cycle;
+    pkt_valid = 1'b0;
+    while (pkt_ready !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - offered > IDLE_LIMIT) begin
+        fail($sformatf("pkt_ready stayed low for %0d cycles before beat %h", IDLE_LIMIT, beat[63:0]));
+        finish_run();
+      end
+    end
+    pkt_valid = 1'b1;
+    pkt_data = beat;
+    traffic_done = 1'b1;
+    apply_reset();
+    if (lost_beats != lost_before + 1 || lost_data !== beat) begin
+      fail($sformatf("beat %h did not move at the first reset edge", beat[63:0]));
+    end
+  endtask
+
+  // Count one row and check it against an all-ones frame
+  task automatic check_row_ones(int unsigned part, int unsigned row, int unsigned count);
+    stim.plan_zero();
+    stim.plan[part][row] = count;
+    send_config();
+    for (int b = 0; b < BRICKS; b++) begin
+      stim.obstacle[b] = '1;
+    end
+    stim.queue_obstacle();
+    transmit();
+    wait_results();
+  endtask
+
+  // Load body beat at the first reset edge
+  // The row holds one record per beat with zero quads. A load of the same
+  // layout under new IDs with all-ones quads is cut so that its body beat
+  // number cut moves at the first edge that samples rst_n low. Against an
+  // all-ones frame every record that the load wrote is then blocked and
+  // every old one clear, and a beat written in part shows as a new ID
+  // reported clear or an old one reported blocked.
+  task automatic reset_at_load_beat(int unsigned beats, int unsigned cut);
+    int unsigned part = random_below(PARTITIONS);
+    int unsigned row = random_below(ROWS);
+    store_image fresh = new();
+    int unsigned fresh_ids[$];
+    int unsigned old_ids[$];
+    beat_t packet[$];
+    $display("[%0d] reset: load of %0d beats into partition %0d row %0d, beat %0d at the first reset edge", cycle,
+             beats, part, row, cut);
+
+    // Load the old records and check them
+    stim.clear_row(part, row);
+    for (int k = 0; k < beats; k++) begin
+      int unsigned index = random_below(BRICKS);
+      logic [3:0] mask = stim.two_quad_mask();
+      fresh_ids.push_back(stim.take_id());
+      void'(fresh.place(part, row, stim.beat_record(fresh_ids[k], index, mask, 1'b1)));
+      void'(stim.place(part, row, stim.beat_record(stim.take_id(), index, mask, 1'b0)));
+    end
+    old_ids = stim.row_ids[part][row];
+    stim.queue_row(part, row);
+    transmit();
+    check_row_ones(part, row, beats);
+
+    // Cut the new load at its chosen beat
+    fresh.load_packet(part, row * (PAIRS / ROWS), beats, stim.header_noise, packet);
+    for (int i = 0; i <= cut; i++) begin
+      stim.packet_out.push_back(packet[i]);
+    end
+    transmit();
+    reset_with_beat(packet[cut + 1]);
+
+    // Check that the model kept the beats ahead of the cut and dropped the cut one
+    for (int k = 0; k < beats; k++) begin
+      int unsigned id = stim.model.store[part][row][4 * k][HDR_EDGE_LSB +: EDGE_BITS];
+      if (id != ((k < cut) ? fresh_ids[k] : old_ids[k])) begin
+        fail($sformatf("reference model holds edge %0d at beat %0d of the cut load", id, k));
+      end
+    end
+
+    // Check the row as the cut left it
+    $display("[%0d] checking the row as the cut load left it: %0d records blocked, %0d clear", cycle, cut,
+             beats - cut);
+    check_row_ones(part, row, beats);
+
+    // Load ordinary records into the row again
+    foreach (fresh_ids[k]) begin
+      stim.id_pool.push_back(fresh_ids[k]);
+    end
+    fill_reset_row(part, row);
+    stim.queue_row(part, row);
+    transmit();
+  endtask
+
+  // Frame body beat at the first reset edge
+  // The beat must complete no frame. No frame is outstanding after the
+  // reset, so any result beat before the next frame fails the scoreboard.
+  // A bank that the beat wrote cannot be seen at the ports, because every
+  // frame writes all its bricks before it is checked.
+  task automatic reset_at_frame_beat(int unsigned brick);
+    beat_t packet[$];
+    $display("[%0d] reset: brick %0d of a frame at the first reset edge", cycle, brick);
+    for (int b = 0; b < BRICKS; b++) begin
+      stim.obstacle[b] = random_beat();
+    end
+    stim.queue_obstacle();
+    packet = stim.packet_out;
+    stim.packet_out.delete();
+    for (int i = 0; i <= brick; i++) begin
+      stim.packet_out.push_back(packet[i]);
+    end
+    transmit();
+    reset_with_beat(packet[brick + 1]);
+    stim.queue_noop();
+    transmit();
+    wait_cycles(RESULT_SETTLE);
+    send_image_config();
+    send_frame(40, 0, 1);
+    wait_results();
+  endtask
+
   task automatic run_reset();
     $display("reset: resets of minimum length in mid-traffic, each followed by a header at once");
     stim.image.reserved_noise = 1'b1;
-    stim.build_rows(16, stim.shape(1, 8, 1, 4, 4, 5, 20, -1));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        fill_reset_row(p, r);
+      end
+    end
     stim.queue_all_rows();
     transmit();
     send_image_config();
     send_frame(33, 0, 1);
     wait_results();
+
+    // Move load and frame body beats at the first reset edge
+    begin
+      int unsigned beats = random_range(3, 8);
+      reset_at_load_beat(1, 0);
+      reset_at_load_beat(beats, random_range(1, beats - 1));
+      reset_at_frame_beat(BRICKS - 1);
+      reset_at_frame_beat(random_below(BRICKS - 1));
+    end
     ready_percent = 70;
     gap_percent = 10;
     gap_max = 3;
     for (int i = 0; i < 10; i++) begin
-      int unsigned scenario = (i < 6) ? i : random_below(6);
+      int unsigned scenario = (i < 6) ? i : (chance(50) ? 0 : random_below(6));
       traffic_done = 1'b0;
       stim.cut_load.delete();
       fork
         begin
-          reset_traffic();
+          reset_traffic(scenario);
           traffic_done = 1'b1;
         end
         reset_and_resume(scenario);
