@@ -214,11 +214,17 @@ foreach bit [lsort -integer $write_bits] {
     error "Write data bit $bit has no driver"
   }
   # The register's QN drives an inverter that drives the banks
+  # Synthesis can put a buffer between them where the bit also feeds the
+  # header decode, so the search steps back through buffers to the register.
   set driver_inst [$driver getInst]
   lappend write_sources $driver_inst
   foreach iterm [$driver_inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set from [[$iterm getNet] getFirstOutput]
+    while {$from ne "NULL" && [string match BUF* [[[$from getInst] getMaster] getName]]} {
+      set from [[[$from getInst] findITerm A] getNet]
+      set from [expr {$from eq "NULL" ? "NULL" : [$from getFirstOutput]}]
+    }
     if {$from ne "NULL" && [string match {*bank_write_data*_reg} [[$from getInst] getName]]} {
       lappend write_sources [$from getInst]
     }
