@@ -26,8 +26,8 @@ machine. In a clone with ``build/`` a link to an empty cache folder:
   partition's stages as built (only its synthesis ran again, on the
   changed spine file, and gave the same netlist).
 
-The sign-off runs and own checks (``make signoff RUN=r30``) have not run
-yet, and the top had not finished when this record was written.
+The top's GDS was written at 23:47. The sign-off runs and own checks
+(``make signoff RUN=r30``) have not run yet.
 
 Partition
 ---------
@@ -87,11 +87,26 @@ estimate of the full route's database, -20.8 ps hold at FF there). On
 the same database and estimate, the routed repair's own hold command
 (``repair_timing -hold -setup_margin 25 -hold_margin 8
 -max_buffer_percent 5``) met every endpoint with 33 buffers, the worst at
-+8.0 ps, so no flow change was made for it. The detailed route started at
-21:39.
++8.0 ps, so no flow change was made for it.
+
+The detailed route ran from 21:39 to 23:13 and reached no marker in its
+13th round (11,062, 1,442, ... 84, 6, 0). The routed repair added 18 slew
+buffers and 54 hold buffers, changed one cell in threshold voltage only,
+and rerouted 152 nets in one router session to no marker; its second pass
+found nothing to repair:
+
+::
+
+   Timing: detailed route at SS, setup WNS 22.2 ps, TNS 0.0 ps, hold WNS -9.7 ps, TNS -11.6 ps
+   Timing: detailed route at FF, setup WNS 233.1 ps, TNS 0.0 ps, hold WNS -16.9 ps, TNS -72.4 ps
+   Timing: final at SS, setup WNS 25.1 ps, TNS 0.0 ps, hold WNS 13.0 ps, TNS 0.0 ps
+   Timing: final at FF, setup WNS 235.6 ps, TNS 0.0 ps, hold WNS 1.4 ps, TNS 0.0 ps
+
+These are the flow's own figures; the final hold at FF is 6.6 ps under
+the repair's 8 ps margin.
 
 Open
 ----
 
-The top's detailed route, routed repair, finish, GDS and views, both
-sign-off runs and every own check on the final layouts.
+The top's views, both sign-off runs, every own check on the final
+layouts and ``--release``.
