@@ -19,15 +19,15 @@ tehachapi_ebc,bench_bricks_per_kcycle,2700
 tehachapi_ebc,bench_cycles,18172
 tehachapi_ebc,bench_workload_end_ns,17081
 tehachapi_ebc,bench_workload_start_ns,9423
-tehachapi_ebc,cell_area_um2,3464.05
+tehachapi_ebc,cell_area_um2,3411.27
 tehachapi_ebc,core_area_um2,131607
 tehachapi_ebc,die_area_um2,131607
 tehachapi_ebc,excepted_endpoints,0
 tehachapi_ebc,exceptions,2
-tehachapi_ebc,hold_slack_ns,0.006023
+tehachapi_ebc,hold_slack_ns,0.007701
 tehachapi_ebc,period_ns,0.941
-tehachapi_ebc,power_mw,262.307
-tehachapi_ebc,setup_slack_ns,0.038839
-tehachapi_ebc,synth_cells,15781
+tehachapi_ebc,power_mw,262.214
+tehachapi_ebc,setup_slack_ns,0.025086
+tehachapi_ebc,synth_cells,15793
 tehachapi_ebc,timed_endpoints,18812
-tehachapi_ebc,wire_length_um,690750
+tehachapi_ebc,wire_length_um,689639
