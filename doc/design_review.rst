@@ -127,8 +127,8 @@ marked as not run yet has no result so far.
        orientations, in CI), routing and DRC of the top (run r18: no marker at
        a partition's pins; the 1,095 router markers lie at bank 2's pins,
        where the rows were too narrow, see finding R4's run r20b; run r23:
-       sign-off's routing, drc and lvs checks pass; run r29: the detailed
-       router itself ends at no marker)
+       sign-off's routing, drc and lvs checks pass; runs r29 and r30: the
+       detailed router itself ends at no marker)
    * - R11
      - Counting insertion delay against the 612 ps partition output budget
        leaves 299 ps for 200 to 250 ps of tree plus clock-to-output, and the

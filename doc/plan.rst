@@ -929,7 +929,7 @@ and the check allows synthesized cells up to 1.5 times them.
      - repair
      - taps
      - final, total
-   * - ``ebc_partition`` (runs r23, r28 and r29)
+   * - ``ebc_partition`` (run r30)
      - 24,000
      - 27,368
      - 25,383
@@ -938,23 +938,20 @@ and the check allows synthesized cells up to 1.5 times them.
      - 1,986
      - 4,285
      - 42,980
-   * - spine of ``tehachapi_ebc`` (run r29)
+   * - spine of ``tehachapi_ebc`` (run r30)
      - 16,000
-     - 15,781
-     - 14,549
-     - 557
-     - 2,175
-     - 6,934
+     - 15,793
+     - 14,499
+     - 555
+     - 2,068
+     - 6,636
      - 5,876
-     - 30,092
+     - 29,635
 
-The partition's layout of runs r28 and r29 is the same as run r23's, to
-the byte of its DEF. The spine's total includes one tie cell; in run r23
-it held 30,880 cells, 3,230 of them hold buffers, and in run r28 30,093.
-The four partitions and the spine hold 202,012 cells on the final layouts
-of run r29, against the estimate of about 112,000 placed cells. Most of
-the difference is hold buffers (40,531), taps (23,016) and repair buffers
-(14,878), which the
+The spine's total includes one tie cell. The four partitions and the
+spine hold 201,555 cells on the final layouts of run r30, against the
+estimate of about 112,000 placed cells. Most of the difference is hold
+buffers (40,424), taps (23,016) and repair buffers (14,580), which the
 estimate did not count, and the synthesized partition's 14% over its
 estimate.
 

@@ -427,3 +427,30 @@ tree the clock is ideal. Area is standard-cell area without macros.
      - 0 markers
      - 24,216
      - 3,464
+   * - r30
+     - ebc_partition
+     - 1847c07 to 1986737 (built); 56c4807 (sign-off)
+     - rebuilt from an empty build folder for the parser's reset-edge
+       change (its own RTL unchanged): GDS, views and SIGNOFF PASS (27
+       checks; ``--release`` 28); run r23's figures
+     - +31.0
+     - 0.0
+     - +12.5 (SS), +4.1 (FF)
+     - 0
+     - 0 markers
+     - 38,695
+     - 6,807
+   * - r30
+     - tehachapi_ebc
+     - 6bc0b6d (built); 56c4807 (sign-off)
+     - the parser of commit 1986737 laid out from synthesis: detailed route
+       to no marker in 13 rounds, routed repair 72 cells in one router
+       session, GDS, views and SIGNOFF PASS (28 checks; ``--release``
+       29), every own check passing
+     - +25.1
+     - 0.0
+     - +7.7 (FF)
+     - 0
+     - 0 markers
+     - 23,759
+     - 3,411
